@@ -116,7 +116,7 @@ FORCE:
 CI_OUT := build/signoff
 ci:
 	@mkdir -p $(CI_OUT) build/ci
-	@( signoff run signoff/deframer.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci_function -j 6 \
+	@( signoff run signoff/deframer.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function -j 6 \
 	    > build/ci/function.log 2>&1; echo $$? > build/ci/function.status ) & \
 	status=0; \
 	$(MAKE) --no-print-directory ci-flow THREADS=8 > build/ci/flow.log 2>&1; echo $$? > build/ci/flow.status; \
@@ -135,8 +135,9 @@ ci:
 
 # Back end: scan chains, clock trees, routing, GDS and sign-off
 INPUTS_SCAN := $(SETUP) flow/scan_chains.tcl $(SDC_FUNC)
-INPUTS_CTS := $(SETUP) flow/corners.tcl flow/cts.tcl flow/cts_repair.tcl flow/timing.tcl scripts/clock_tree.tcl $(SDC_FUNC) $(SDC_SHIFT)
+INPUTS_CTS := $(SETUP) flow/corners.tcl flow/cts.tcl flow/cts_repair.tcl flow/shift_repair.tcl flow/timing.tcl scripts/clock_tree.tcl $(SDC_FUNC) $(SDC_SHIFT)
 INPUTS_ROUTE := $(SETUP) flow/route.tcl $(SDC_FUNC)
+INPUTS_ECO := $(SETUP) flow/corners.tcl flow/eco.tcl $(SDC_FUNC)
 INPUTS_FINAL := $(SETUP) flow/timing.tcl flow/image_routed.tcl scripts/clock_tree.tcl $(SDC_FUNC) $(SDC_SHIFT)
 INPUTS_GDS := flow/gds.py
 KLAYOUT ?= klayout
@@ -184,14 +185,22 @@ $(BUILD)/5_scan.odb: $(BUILD)/scan.stamp $(BUILD)/5_place.odb
 
 $(BUILD)/6_cts.odb: $(BUILD)/cts.stamp $(BUILD)/5_scan.odb
 	$(call run_stage,6_1_tree,$(OPENROAD) -exit -no_init flow/cts.tcl)
-	$(call run_stage,6_2_repair,$(OPENROAD) -exit -no_init flow/cts_repair.tcl)
 	@grep "^cts:" $(BUILD)/logs/6_1_tree.log
+	$(call run_stage,6_2_repair,$(OPENROAD) -exit -no_init flow/cts_repair.tcl)
+	$(call run_stage,6_3_shift,$(OPENROAD) -exit -no_init flow/shift_repair.tcl)
 	$(call timing_reports,6_cts,SS FF,)
 	$(call clock_tree_reports,6_cts,)
 
-$(BUILD)/6_final.odb: $(BUILD)/route.stamp $(BUILD)/6_cts.odb
+$(BUILD)/6_1_route.odb: $(BUILD)/route.stamp $(BUILD)/6_cts.odb
 	$(call run_stage,6_route,$(OPENROAD) -exit -no_init flow/route.tcl)
 	@grep "^route:\|Total wire length\|Total number of vias" $(BUILD)/logs/6_route.log
+
+$(BUILD)/6_final.odb: $(BUILD)/eco.stamp $(BUILD)/6_1_route.odb
+	$(call run_stage,6_eco,$(OPENROAD) -exit -no_init flow/eco.tcl)
+	@grep "^eco:\|worst slack" $(BUILD)/logs/6_eco.log
+
+# The routed layout's netlist, DEF and parasitics come with its database
+$(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.odb ;
 
 $(BUILD)/reports/routed.png: $(BUILD)/final.stamp $(BUILD)/6_final.odb
 	$(call timing_reports,6_final,SS TT FF,$(BUILD)/6_final.spef)

@@ -82,22 +82,25 @@ proc describe_tree {root} {
       if {[get_property $pin direction] eq "output"} {
         lappend drivers [list $net [late_arrival $pin] [iterm_location [sta::sta_to_db_pin $pin]]]
       } elseif {[get_property $pin is_register_clock]} {
-        lappend registers [list $pin [iterm_location [sta::sta_to_db_pin $pin]]]
+        lappend registers [list [late_arrival $pin] [iterm_location [sta::sta_to_db_pin $pin]]]
       }
     }
   }
   return [list $drivers $registers]
 }
 
-# Give each SRAM clock pin a buffer of its own, hung on the tree net that makes the pin lead its registers
-# The reference is the mean late arrival at the registers within 25 um of the pin. Leading the SRAM by
-# 30 ps at SS keeps its 50 ps hold at FF mostly out of the buffers' hands, while the skew with the SRAM
-# pins counted stays inside 80 ps. The pin loads 25 fF, as much as fifty flops, so it never shares a tree
-# net. A driver costs its distance from the target arrival, which allows 20 ps for the new buffer, plus
-# 0.2 ps for each um between it and the pin.
-set sram_lead 30.0
+# Give each SRAM clock pin a buffer of its own, hung on the tree net that gives it the arrival it needs
+# The write clock leads the mean late arrival of the clk_core registers within 25 um of the pin by 30 ps at
+# SS, which keeps the SRAM's 50 ps hold at FF on the write data, which comes from flops beside it, mostly out of
+# the buffers' hands. The read clock's address comes over tens of microns from the north band, so it needs no
+# lead and aims at the middle of the clk_fec registers' spread, to keep that tree's skew. The pin loads 25 fF,
+# as much as fifty flops, so it never shares a tree net. A driver's arrival is predicted as its own plus 20 ps
+# for the new buffer and 0.7 ps for each um of wire to the pin, which is what a 66 um hookup cost in an
+# earlier tree. Only drivers within 40 um take part, because a long hookup on a trunk net moves the whole tree.
 set buffer_delay 20.0
+set wire_delay 0.7
 set reach 25.0
+set hookup 40.0
 set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
 sta::worst_slack_cmd max
 set trees {}
@@ -110,26 +113,36 @@ foreach entry $sram_clocks {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set where [list [expr {$pin_x / 1000.0}] [expr {$pin_y / 1000.0}]]
   set nearby {}
+  set all {}
   foreach register $registers {
-    lassign $register pin location
+    lassign $register arrival location
+    lappend all $arrival
     if {[distance $location $where] < $reach} {
-      lappend nearby [late_arrival $pin]
+      lappend nearby $arrival
     }
   }
-  if {![llength $nearby]} {
-    error "cts: no register of [$root getName] within $reach um of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {[[$iterm getMTerm] getName] eq "rclk"} {
+    set target [expr {([tcl::mathfunc::min {*}$all] + [tcl::mathfunc::max {*}$all]) / 2}]
+  } elseif {[llength $nearby]} {
+    set target [expr {[tcl::mathop::+ {*}$nearby] / [llength $nearby] - 30.0}]
+  } else {
+    error "cts: no register of [$root getName] within $reach um of [[$iterm getInst] getName]/wclk"
   }
-  set reference [expr {[tcl::mathop::+ {*}$nearby] / [llength $nearby]}]
-  set target [expr {$reference - $sram_lead - $buffer_delay}]
   set best ""
   set best_cost 1e9
   foreach driver $drivers {
     lassign $driver net arrival location
-    set cost [expr {abs($arrival - $target) + 0.2 * [distance $location $where]}]
+    if {[distance $location $where] > $hookup} {
+      continue
+    }
+    set cost [expr {abs($arrival + $buffer_delay + $wire_delay * [distance $location $where] - $target)}]
     if {$cost < $best_cost} {
       set best_cost $cost
       set best $driver
     }
+  }
+  if {$best eq ""} {
+    error "cts: no tree net within $hookup um of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
   lassign $best net arrival location
 
@@ -146,8 +159,8 @@ foreach entry $sram_clocks {
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $buffered
   $iterm connect $buffered
-  puts [format "cts: %s/%s buffered from %s, driver at %.0f ps, registers at %.0f ps, %.0f um away" [$sram getName] \
-    [[$iterm getMTerm] getName] [$net getName] $arrival $reference [distance $location $where]]
+  puts [format "cts: %s/%s buffered from %s, driver at %.0f ps, target %.0f ps, %.0f um away" [$sram getName] \
+    [[$iterm getMTerm] getName] [$net getName] $arrival $target [distance $location $where]]
 }
 
 # Legalise the tree buffers inside the regions
@@ -155,5 +168,56 @@ join_regions
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew -digits 1
+
+# Delay scan_clk on its way into the pclk tree
+# In shift, scan_clk reaches all three trees through the clock muxes, and the pclk tree is much shorter than the
+# others, so the register file's paths into the bridges and the neighbouring chains would miss hold. Buffers ahead
+# of the apb mux's scan input bring the pclk tree's mean arrival up to that of clk_core, measured here at SS on a
+# probe clock at the scan_clk port. They are dont_touch, so that repair keeps them.
+set core_mean [mean_clock_arrival clk_core ss]
+set apb_mean [mean_clock_arrival pclk ss]
+set shift_target [expr {$core_mean - $apb_mean}]
+create_clock -name shift_probe -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks shift_probe]
+proc probe_arrival {pin} {
+  sta::worst_slack_cmd max
+  set found [::clock_arrival::edges [lindex [[get_pins $pin] vertices] 0] rise max]
+  dict for {key time} $found {
+    if {[lindex $key 0] eq "shift_probe" && [lindex $key 1] eq "ss" && [lindex $key 2] eq "rise"} {
+      return [expr {$time * 1e12}]
+    }
+  }
+  error "cts: no shift probe arrival at $pin"
+}
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+set mux [$block findInst u_apb_clock_mux/u_mux]
+set mux_box [$mux getBBox]
+set added 0
+set delay_buffers {}
+set shift_delay [expr {[probe_arrival u_apb_clock_mux/u_mux/B1] - [probe_arrival u_core_clock_mux/u_mux/B1]}]
+while {$shift_delay < $shift_target - 6.0 && $added < 40} {
+  set input [$mux findITerm B1]
+  set net [$input getNet]
+  set buffer [odb::dbInst_create $block $delay_master shift_pclk_delay_$added]
+  $buffer setLocation [$mux_box xMin] [$mux_box yMin]
+  $buffer setPlacementStatus PLACED
+  lappend delay_buffers $buffer
+  set delayed [odb::dbNet_create $block shift_pclk_delay_net_$added]
+  $delayed setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $delayed
+  $input disconnect
+  $input connect $delayed
+  incr added
+  estimate_parasitics -placement
+  set shift_delay [expr {[probe_arrival u_apb_clock_mux/u_mux/B1] - [probe_arrival u_core_clock_mux/u_mux/B1]}]
+}
+foreach buffer $delay_buffers {
+  $buffer setDoNotTouch 1
+}
+puts [format "cts: shift pclk branch delayed %.1f ps by %d buffers, against %.1f ps between the clk_core and pclk means at SS" \
+  $shift_delay $added $shift_target]
+join_regions
+detailed_placement
 
 write_db $build/6_1_tree.odb

@@ -37,4 +37,4 @@ foreach clock {clk_core clk_fec pclk} {
 }
 report_clock_skew -digits 1
 
-write_db $build/6_cts.odb
+write_db $build/6_2_repair.odb

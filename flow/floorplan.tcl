@@ -28,13 +28,12 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: %.0f um2 of cells, %.0f um2 of SRAM in %d macros" $cell_area $sram_area [llength $srams]]
 
-# Size a 5:3 die for 52% utilisation of the core
-# The margin is a whole number of sites and rows, and the die a whole number of site and track pitches.
+# Fix the outline at the RTL freeze
+# The die is 5:3 with the long edge north, sized so that the placed cells and taps (7,354 um2) and the SRAMs
+# (2,247 um2) of the first routed pass fill 52% of the core, on whole site and row pitches.
 set margin 1.08
-set core_area [expr {($cell_area + $sram_area) / 0.52}]
-set scale [expr {(16 * $margin + sqrt(256 * $margin ** 2 - 60 * (4 * $margin ** 2 - $core_area))) / 30}]
-set die_width [expr {ceil(5 * $scale / 0.432) * 0.432}]
-set die_height [expr {ceil(3 * $scale / 0.54) * 0.54}]
+set die_width 178.416
+set die_height 107.460
 set core_left $margin
 set core_bottom $margin
 set core_right [expr {$die_width - $margin}]

@@ -13,6 +13,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 5 -allow_congestion -verbose \
   -congestion_report_file $reports/congestion.rpt
 write_guides $build/route.guide
+write_db $build/6_1_global_route.odb
 
 # Count congested tiles by placement region
 # Tiles outside every region are the SRAMs and their halos.
@@ -67,20 +68,4 @@ if {[file exists $reports/route_drc.rpt]} {
   set markers [llength [regexp -all -inline {violation type:} [exec cat $reports/route_drc.rpt]]]
 }
 puts "route: $markers DRC markers left by the router"
-write_db $build/6_route.odb
-
-# Fill every gap in the rows
-# Plain fillers only, since decaps added after routing can break spacing to the wires above them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-global_connect
-check_placement
-
-# Write the layout, its netlist and its parasitics
-# The database and DEF come first, because extraction drops the router's patches.
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $build/6_final.v
-define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-puts "route: wrote 6_final.odb, .def, .v and .spef"
+write_db $build/6_1_route.odb

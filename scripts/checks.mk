@@ -15,12 +15,15 @@ CLOCK_TREE_DATABASE ?= $(BUILD)/6_cts.odb
 CLOCK_TREE_SPEF ?=
 CLOCK_TREE_CORNERS ?= SS TT FF
 CLOCK_TREE_MODES ?= func shift
+SCAN_NETLIST ?= $(BUILD)/6_final.v
+SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.txt
+SCAN_TIMEOUT ?= 900
 
 .PHONY: own-checks test-own-checks xcheck xcheck-netlist cell-mix clock-tree test-xcheck test-cell-mix \
   test-clock-tree
 
-own-checks: xcheck xcheck-netlist cell-mix clock-tree
-test-own-checks: test-xcheck test-cell-mix test-clock-tree
+own-checks: xcheck xcheck-netlist cell-mix clock-tree scan-flush
+test-own-checks: test-xcheck test-cell-mix test-clock-tree test-scan-flush
 
 $(CHECKS_DIR): | $(BUILD_ROOT)
 	mkdir -p $@
@@ -53,6 +56,12 @@ clock-tree: $(CLOCK_TREE_DATABASE) | $(CHECKS_DIR)
 	done; \
 	exit $$failed
 
+# Scan shift through every chain
+.PHONY: scan-flush test-scan-flush
+scan-flush: $(SCAN_NETLIST) $(SCAN_CHAINS) | $(CHECKS_DIR)
+	WORK=$(CHECKS_DIR)/scan_flush NETLIST=$(SCAN_NETLIST) CHAINS=$(SCAN_CHAINS) TIMEOUT=$(SCAN_TIMEOUT) \
+	  scripts/scan_flush.sh
+
 # Each bad input must be refused with a failing item, not by a crash or a time-out
 define refused
 	if $(2) > $(3) 2>&1; then echo "$(1): accepted, but should be refused"; exit 1; fi; \
@@ -77,5 +86,10 @@ test-clock-tree: $(CLOCK_TREE_DATABASE) | $(CHECKS_DIR)
 	  $(call refused,$$case,DATABASE=$(CLOCK_TREE_DATABASE) SPEF=$(CLOCK_TREE_SPEF) MODE=func CORNER=SS \
 	    CASE=$$case timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit -no_init -no_splash scripts/clock_tree.tcl,$$log,  FAIL$$); \
 	done
+
+test-scan-flush: $(SCAN_NETLIST) $(SCAN_CHAINS) | $(CHECKS_DIR)
+	@$(call refused,tests/cases/scan_flush_broken_chain.sh,CASE=tests/cases/scan_flush_broken_chain.sh \
+	  WORK=$(CHECKS_DIR)/scan_flush_bad NETLIST=$(SCAN_NETLIST) CHAINS=$(SCAN_CHAINS) TIMEOUT=$(SCAN_TIMEOUT) \
+	  scripts/scan_flush.sh,$(CHECKS_DIR)/scan_flush_bad.log,^scan_flush: chain 5 .*FAIL$$)
 
 .DEFAULT_GOAL := $(checks_default_goal)

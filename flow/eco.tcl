@@ -1,0 +1,82 @@
+# Timing repair on the routed layout
+source flow/corners.tcl
+read_db $build/6_1_route.odb
+apply_settings
+set block [ord::get_db_block]
+set reports $build/reports
+
+# Extract the routed wires and read the constraints with the tree built
+# scan_en is left free, as before the route, so that the chain links keep their hold repair.
+define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_1_route.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+unset_case_analysis [get_ports scan_en]
+read_spef -corner ss $build/6_1_route.spef
+read_spef -corner ff $build/6_1_route.spef
+puts "eco: before repair"
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Note where every cell stands, to find the nets that the repair touches
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
+}
+
+# Repair setup at SS and hold at FF, and legalise the changes
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -max_passes 5
+repair_timing -hold -hold_margin 3 -max_buffer_percent 4
+join_regions
+detailed_placement
+check_placement
+
+# Strip the wires of every net whose pins were added, resized or moved, then route them again
+# The detailed router keeps a routed net's old wires otherwise, which then end off its moved pins.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets rerouted"
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+set markers 0
+if {[file exists $reports/eco_drc.rpt]} {
+  set markers [llength [regexp -all -inline {violation type:} [exec cat $reports/eco_drc.rpt]]]
+}
+puts "eco: $markers DRC markers left by the router"
+
+# Fill every gap in the rows
+# Plain fillers only, since decaps added after routing can break spacing to the wires above them.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement
+
+# Write the layout, its netlist and its parasitics
+# The database and DEF come first, because extraction drops the router's patches.
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $build/6_final.v
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+puts "eco: wrote 6_final.odb, .def, .v and .spef"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1

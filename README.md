@@ -16,11 +16,19 @@ east half.
 
 ## Status
 
-Not signed off. The RTL, specification, testbench, constraints and the flow through placement are in place, and the
-placed design meets setup at SS with ideal clocks. Scan stitching, clock tree, routing and GDS scripts exist
-(`make scan cts route gds`) but have not yet produced a routed database: a trial on an earlier placement reached
-65,254 router markers after the first detailed-routing pass, with the global-route overflow over the SRAMs and in the
-east channel. The whole sign-off run is open, and the RTL is not frozen. The figures below come from the commit that adds this README and the runs named in each row.
+Not signed off. The RTL, specification, testbench, constraints and the flow through clock-tree repair are in place.
+Scan chains, clock trees and repair in both modes have been run on the placed design (`runs/cts_l16.rst`): setup at SS
+misses by 3.9 ps on one path, hold is met in both modes, and the clock insertion delays meet 350 ps, but skew misses
+80 ps on both fast clocks because of how the SRAM clock pins are hooked to the trees. A global route of the scanned
+placement left no overflow. Detailed routing, the routed ECO stage, the GDS and the whole `signoff run` have not yet
+been completed, so no check on a routed layout has been run. The figures below come from the commit that adds this
+README and the runs named in each row.
+
+The RTL is frozen. Its last change is commit `25c823a`, and the freeze is declared by the commit that adds this
+paragraph. From here on an RTL change needs a reason from a report, a review or a failing test. The outline is fixed
+in `flow/floorplan.tcl` at 178.416 x 107.460 um (`die_area_um2` 19,172.6), 5:3 with the long edge north. It gives 52%
+utilisation of the core to the placed cells and taps (7,354 um2) and SRAMs (2,247 um2) of the placement in
+`runs/placed_l16.rst`. The clock-tree run above still used that placement's die of 177.552 x 106.920 um.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -28,20 +36,25 @@ east channel. The whole sign-off run is open, and the RTL is not frozen. The fig
 | Input pin to SRAM write | at most 7 `clk_core` cycles | 6 | bench, every payload symbol of every run |
 | SRAM read to output pin | at most 5 `clk_fec` cycles | 2 | bench, every delivered word |
 | Placed cells | about 50,000 | 52,138 | `runs/placed_l16.rst` |
-| Setup slack, func, SS, placed (ideal clocks) | at least 0 | 0.0 ps (`clk_core`), +2.4 ps (`clk_fec`) | `runs/placed_l16.rst` |
-| Setup slack, shift, SS, placed | at least 0 | +4185 ps | `runs/placed_l16.rst` |
+| Setup slack, func, SS, after the clock tree (estimated wires) | at least 0 | -3.9 ps (`clk_core`), +0.7 ps (`clk_fec`) | `runs/cts_l16.rst` |
+| Hold slack, func, FF, after the clock tree | at least 0 | +5.0 ps (`clk_core`), +5.1 ps (`clk_fec`) | `runs/cts_l16.rst` |
+| Hold slack, shift, SS and FF, after the clock tree | at least 0 | +11.2 ps, +1.4 ps | `runs/cts_l16.rst` |
 | Setup and hold slack, both modes, SS, TT, FF, routed | at least 0 | open: no routed layout yet | |
-| Hold buffers | at most 8% of cell area | open: no clock tree yet | |
-| Skew and insertion, `clk_core` and `clk_fec` | at most 80 ps and 350 ps | open: no clock tree yet | |
-| SLVT share | at most 25% of cells | 0.04% (placed) | `runs/placed_l16.rst` |
+| Hold buffers | at most 8% of cell area | 3.37% (3,670 cells: shift 0.38%, SRAM pins 0.27%, crossings 0.05%, functional 2.68%) | `scripts/cell_mix.tcl` on the clock-tree database, `runs/cts_l16.rst` |
+| Insertion delay, `clk_core` and `clk_fec` | at most 350 ps | 288.7 ps, 292.8 ps (SS) | `runs/cts_l16.rst` |
+| Skew, `clk_core` and `clk_fec`, SRAM pins included | at most 80 ps | 85.4 ps, 116.6 ps (SS); 57.1 ps, 84.3 ps (FF) | `runs/cts_l16.rst` |
+| SLVT share | at most 25% of cells | 3.0% (1,644 of 55,222 cells) | `scripts/cell_mix.tcl` on the clock-tree database |
 | Static IR drop | at most 3% per rail | 1.87% VDD, 1.61% VSS (estimate, placed design, assumed bumps, TT) | `flow/power_grid.tcl`, analyze_power_grid |
 | Coverage, lines and branches | at least 90% | pass | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `signoff run --only mutants` |
 
-Open items with their figures stand in `signoff/pending`. `make ci` passed on a clean clone of commit `d058755` in
-32 minutes, over the 20-minute aim (global placement takes 9 of them). The bad case `tests/cases/scan_plain_flop.tcl`
-is refused, but by the region rule rather than the scan-flop rule that it was written for, so that rule has not been
-seen to fail. The run table and the record of each run are in `runs/`.
+Open items with their figures stand in `signoff/pending`. Checks that `signoff` makes without a routed layout were run
+on the scanned placement: `crossings` passes with the crossing schemes listed in `signoff/deframer.toml`, `equiv` and
+`rtl` pass (123 of 28,278 compare points rest on random cycles), `size` passes, and `structure` passes once the unused
+APB address and data bits are listed. The own scan shift simulation (`make scan-flush`) passed all eight chains on
+the netlist of the scanned placement. The bad case `tests/cases/scan_plain_flop.tcl` is refused, but by the region
+rule rather than the scan-flop rule that it was written for, so that rule has not been seen to fail. The run table
+and the record of each run are in `runs/`.
 
 ## Building
 
@@ -51,9 +64,10 @@ it to a cache by hand if you like).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run --only lock,design,bench,mutants`, the flow through global placement with its constraint and supply checks, `signoff run --early` on the placed database, and the floorplan check with its bad cases. Prints `N passed, N failed`. |
+| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint and supply checks, `signoff run --early` on the placed database, and the floorplan check with its bad cases. Prints `N passed, N failed`. |
 | `make place` | Synthesis, scan flop swap, floorplan, power grid, placement with repair, reports and the picture |
-| `make own-checks` | The project's own checks: four-state simulation, cell mix and hold buffers by cause, clock skew and insertion |
+| `make scan cts route gds` | Scan chains, clock trees with repair in both modes, routing with the ECO stage, and the GDS, one stage at a time |
+| `make own-checks` | The project's own checks: four-state simulation, cell mix and hold buffers by cause, clock skew and insertion, and the scan shift through every chain |
 | `make signoff` | The whole flow to GDS, then `signoff run signoff/deframer.toml` and the own checks (hours) |
 
 ## Layout of the repository
