@@ -694,27 +694,26 @@ when ``scan_mode`` is high.
 Floorplan
 =========
 
-The outline is a 5:3 rectangle with its long edge to the north, sized for 52% utilisation of the core by the
-synthesised cells and the SRAMs. The core is inset 1.08 um (four rows), the die width is a whole number of 0.432 um
-steps and its height of 0.54 um steps. The outline is fixed at RTL freeze from the measured area of the first full
-synthesis. Until then the planned values below apply.
+The outline is a 5:3 rectangle with its long edge to the north, sized for 52% utilisation of the core by the placed
+cells, taps and SRAMs. The core is inset 1.08 um (four rows), the die width is a whole number of 0.432 um steps and its
+height of 0.54 um steps. The outline was fixed at RTL freeze from the placed design of the first back-end pass.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Item
-     - Planned value
-   * - standard cells
-     - about 50,000 cells, 6,500 um2
+     - Value at RTL freeze
+   * - standard cells and taps, placed
+     - 49,423 cells and 2,715 taps, 7,354 um2
    * - SRAMs
      - 8 x 8.36 x 33.6 um = 2,247 um2
    * - core area at 52%
-     - 16,820 um2
+     - 18,465 um2 needed, 18,560 um2 after rounding
    * - die
-     - 170.64 x 102.60 um
+     - 178.416 x 107.460 um (19,172.6 um2)
    * - core
-     - 168.48 x 100.44 um
+     - 176.256 x 105.300 um
 
 The floor follows the data flow, which enters in the north-west and leaves in the north-east. Each region is a
 placement fence for the cells that the data flow ties to it, found by their instance paths.
@@ -741,11 +740,11 @@ SRAM rows and channels
     edge, and the standard-cell rows keep the same halo around them. Queue q sits in column q div 2 (west to east,
     in the order of its output lane) and row q mod 2 (north first). The columns form two mirrored pairs. The west
     SRAM of a pair is placed MY and the east one R0, so both pin edges (M4) face a shared channel 20 um wide, and a
-    row is 4 x 8.36 + 2 x 20 = 73.44 um wide, starting 94.07 um from the die's west edge at the planned size. Each
+    row is 4 x 8.36 + 2 x 20 = 73.44 um wide, starting 101.844 um from the die's west edge. Each
     channel spans both rows and holds the write sides of its four queues, with their read-pointer synchronisers,
     beside their SRAM pins, queues 0 to 3 in the west channel and 4 to 7 in the east. Wires cross the SRAMs on M5 to
     M7, since the macro obstructs M1 to M4 only. The row gap and the space below the lower row take what is left of
-    the height, 3.51 um each at the planned size.
+    the height, about 5.9 um each.
 
 Pins
     The 778 data pins are on M5 on the north edge at a whole number of track pitches (four, 0.192 um), each group

@@ -111,14 +111,37 @@ The next attempt measures each SRAM pin's arrival after hooking it and moves it 
 10 ps of its target, and balances the merger's output registers, which the tree builder clocked 60 ps ahead of the
 rest of ``clk_fec``.
 
+``scripts/scan_flush.sh`` on the netlist written from the repaired database pushed a pattern through every chain,
+with the hold buffers in the links:
+
+::
+
+   scan_flush: chain 0 clk_core length 1361 inverted, 258 bits checked, PASS
+   scan_flush: chain 5 clk_fec length 786 not inverted, 833 bits checked, PASS
+   scan_flush: chain 7 pclk length 514 not inverted, 1105 bits checked, PASS
+   scan_flush: PASS
+
 Global route of the repaired tree
 =================================
 
 ``flow/route.tcl`` on this database left 3 overflow (1 on M4, 2 on M7, two tiles in lane 5's strip) after five extra
 rounds, with 700,767 um of wire on 55,411 nets. No net broke an antenna rule.
 
+Detailed routing (8 threads) took 32 minutes for its first pass and left 46,504 markers, against 65,254 after the
+same pass in the trial with 6,333 overflow. Most are end-of-line keep-outs and shorts on M2 to M4, where the cells'
+pins are reached:
+
+::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   EOL                  0   1958      0   1158      0    860      0    406
+   Metal Spacing       34   1208      0   1397      0   1232      0    309
+   Short                0   4071    257   2226     51    992    143    281
+   eolKeepOut           0   9486      0   3784      0   5363      0   2188
+   Total wire length = 586540 um, 751919 vias
+
 Not checked here
 ================
 
-Extracted timing, detailed routing, the GDS and the sign-off checks on the layout. Detailed routing of this database
-was started after these figures and had not finished when this record was written.
+Extracted timing, the end of detailed routing, the ECO stage, the GDS and the sign-off checks on the layout. The
+router's later passes were still running when this record was written.

@@ -14,10 +14,11 @@ Run                                   Stage reached   WNS core / fec  TNS core/f
 (no record) north-row writes moved    global place    failed GPL-0305                        not run
 *Read sides in the north band*        placed          0.0 / +2.4      0 / 0          n/a     not run   n/a    52,138, 7,247
 Back-end trial on length 16 placement detailed route  -213.0 / -190.5 after CTS      -88.1   6,333     65,254 n/a
-*Scan chains and clock trees*         clock tree      -3.9 / +0.7     -3.9 / 0       +1.4    3         n/a    55,222, 7,932
+*Scan chains and clock trees*         route pass 0    -3.9 / +0.7     -3.9 / 0       +1.4    3         46,504 55,222, 7,932
 ====================================  ==============  ==============  =============  ======  ========  =====  ================
 
 The cell area is that of the synthesised cells on the floorplan, and after the clock tree that of the repaired
-database. In the clock-tree row, hold is the worst of both modes at FF, and the overflow is that of the global route
-of the repaired tree. ``runs/placed.png`` is the picture of the last placed
+database. In the clock-tree row, timing is that of the repaired tree with estimated wires, hold is the worst of both
+modes at FF, the overflow is that of the global route of the repaired tree, and the DRC count is the router's markers
+after its first pass. ``runs/placed.png`` is the picture of the last placed
 run, written by ``flow/image.tcl`` and scaled to 800 pixels wide.

@@ -19,9 +19,11 @@ east half.
 Not signed off. The RTL, specification, testbench, constraints and the flow through clock-tree repair are in place.
 Scan chains, clock trees and repair in both modes have been run on the placed design (`runs/cts_l16.rst`): setup at SS
 misses by 3.9 ps on one path, hold is met in both modes, and the clock insertion delays meet 350 ps, but skew misses
-80 ps on both fast clocks because of how the SRAM clock pins are hooked to the trees. A global route of the scanned
-placement left no overflow. Detailed routing, the routed ECO stage, the GDS and the whole `signoff run` have not yet
-been completed, so no check on a routed layout has been run. The figures below come from the commit that adds this
+80 ps on both fast clocks because of how the SRAM clock pins are hooked to the trees. A global route of the repaired
+tree left 3 overflow, and the first detailed-routing pass 46,504 markers. The end of detailed routing, the GDS and
+the whole `signoff run` have not yet been completed, so no check on a routed layout has been run. The routed ECO stage
+(`flow/eco.tcl`) has never run. The bump feed points under `[power]` in `signoff/deframer.toml` belong to the earlier
+die and must be read again from `flow/power_grid.tcl` on the frozen outline. The figures below come from the commit that adds this
 README and the runs named in each row.
 
 The RTL is frozen. Its last change is commit `25c823a`, and the freeze is declared by the commit that adds this
@@ -52,8 +54,10 @@ Open items with their figures stand in `signoff/pending`. Checks that `signoff` 
 on the scanned placement: `crossings` passes with the crossing schemes listed in `signoff/deframer.toml`, `equiv` and
 `rtl` pass (123 of 28,278 compare points rest on random cycles), `size` passes, and `structure` passes once the unused
 APB address and data bits are listed. The own scan shift simulation (`make scan-flush`) passed all eight chains on
-the netlist of the scanned placement. The bad case `tests/cases/scan_plain_flop.tcl` is refused, but by the region
-rule rather than the scan-flop rule that it was written for, so that rule has not been seen to fail. The run table
+the netlists of the scanned placement and of the repaired clock tree, and refused a netlist with two links of chain 5
+swapped (`make test-scan-flush`). The bad case `tests/cases/scan_plain_flop.tcl` is refused, but by the region
+rule rather than the scan-flop rule that it was written for, so that rule has not been seen to fail. `make ci`, with coverage
+added at the freeze, passed on a clean clone of commit `0c9cd31` in 24 minutes: 4 passed, 0 failed. The run table
 and the record of each run are in `runs/`.
 
 ## Building
