@@ -22,8 +22,8 @@ misses by 3.9 ps on one path, hold is met in both modes, and the clock insertion
 80 ps on both fast clocks because of how the SRAM clock pins are hooked to the trees. A global route of the repaired
 tree left 3 overflow, and the first detailed-routing pass 46,504 markers. The end of detailed routing, the GDS and
 the whole `signoff run` have not yet been completed, so no check on a routed layout has been run. The routed ECO stage
-(`flow/eco.tcl`) has never run. The bump feed points under `[power]` in `signoff/deframer.toml` belong to the earlier
-die and must be read again from `flow/power_grid.tcl` on the frozen outline. The figures below come from the commit that adds this
+(`flow/eco.tcl`) has never run. The bump feed points under `[power]` in `signoff/deframer.toml` are those that
+`flow/power_grid.tcl` reports on the frozen outline, since the bump array is counted from the die's corner. The figures below come from the commit that adds this
 README and the runs named in each row.
 
 The RTL is frozen. Its last change is commit `25c823a`, and the freeze is declared by the commit that adds this
