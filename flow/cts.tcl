@@ -73,43 +73,151 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Describe one tree: each net's driver with its arrival and place, and the register clock pins with their places
+# Describe one tree: every pin of its nets with its arrival, place and whether its net clocks registers itself,
+# and the register clock pins with their places
 proc describe_tree {root} {
-  set drivers {}
+  set points {}
   set registers {}
   foreach net [tree_nets $root] {
+    set found {}
+    set leaf 0
     foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
-      if {[get_property $pin direction] eq "output"} {
-        lappend drivers [list $net [late_arrival $pin] [iterm_location [sta::sta_to_db_pin $pin]]]
-      } elseif {[get_property $pin is_register_clock]} {
-        lappend registers [list [late_arrival $pin] [iterm_location [sta::sta_to_db_pin $pin]]]
+      set arrival [late_arrival $pin]
+      set location [iterm_location [sta::sta_to_db_pin $pin]]
+      if {[get_property $pin direction] ne "output" && [get_property $pin is_register_clock]} {
+        set leaf 1
+        lappend registers [list $arrival $location]
       }
+      lappend found [list $net $arrival $location]
+    }
+    foreach point $found {
+      lappend points [list {*}$point $leaf]
     }
   }
-  return [list $drivers $registers]
+  return [list $points $registers]
+}
+
+# Bring the estimated wires and the arrivals up to date
+proc update_arrivals {} {
+  set start [clock milliseconds]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  return [expr {([clock milliseconds] - $start) / 1000.0}]
+}
+
+# Pick the tree net whose pin, with the hookup's own delay, lands nearest the target, counting a late landing
+# three times an early one, since an early pin can be padded with delay buffers and a late one can't
+# Nets that clock registers themselves are taken only where no other net is near: the hookup's wire would slow
+# their registers. Nets already tried for this pin are left out.
+proc choose_driver {points where target offset tried} {
+  foreach allow_leaf {0 1} {
+    set best ""
+    set best_cost 1e9
+    foreach point $points {
+      lassign $point net arrival location leaf
+      set length [distance $location $where]
+      if {$length > $::hookup || ($leaf && !$allow_leaf) || [$net getName] in $tried} {
+        continue
+      }
+      set late [expr {$arrival + $offset + $::wire_delay * $length - $target}]
+      set cost [expr {$late > 0 ? 3 * $late : -$late}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $point
+      }
+    }
+    if {$best ne ""} {
+      return [list $best $best_cost]
+    }
+  }
+  return ""
+}
+
+# The input that takes the hookup's tree net: the first delay buffer's, else the hookup buffer's
+proc place_at {inst location} {
+  set dbu [$::block getDbUnitsPerMicron]
+  $inst setLocation [expr {int([lindex $location 0] * $dbu)}] [expr {int([lindex $location 1] * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc hook_input {hook} {
+  set pads [dict get $hook pads]
+  if {[llength $pads]} {
+    return [[lindex $pads 0] findITerm A]
+  }
+  return [[dict get $hook buffer] findITerm A]
+}
+
+# Add delay buffers to a hookup, next to its buffer, ahead of it
+proc add_pads {hook count} {
+  set buffer [dict get $hook buffer]
+  lassign [$buffer getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set input [$buffer findITerm A]
+    set net [$input getNet]
+    set index [incr ::pad_count]
+    set pad [odb::dbInst_create $::block $::pad_master sram_clock_pad_$index]
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    set padded [odb::dbNet_create $::block sram_clock_pad_net_$index]
+    $padded setSigType CLOCK
+    $input disconnect
+    [$pad findITerm A] connect $net
+    [$pad findITerm Y] connect $padded
+    $input connect $padded
+    dict lappend hook pads $pad
+  }
+  return $hook
+}
+
+# Take delay buffers out of a hookup, the last ones first
+proc remove_pads {hook count} {
+  set buffer [dict get $hook buffer]
+  for {set i 0} {$i < $count && [llength [dict get $hook pads]]} {incr i} {
+    set pad [lindex [dict get $hook pads] end]
+    set net [[$pad findITerm A] getNet]
+    set padded [[$pad findITerm Y] getNet]
+    set input [$buffer findITerm A]
+    $input disconnect
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $padded
+    $input connect $net
+    dict set hook pads [lrange [dict get $hook pads] 0 end-1]
+  }
+  return $hook
 }
 
 # Give each SRAM clock pin a buffer of its own, hung on the tree net that gives it the arrival it needs
 # The write clock leads the mean late arrival of the clk_core registers within 25 um of the pin by 30 ps at
 # SS, which keeps the SRAM's 50 ps hold at FF on the write data, which comes from flops beside it, mostly out of
-# the buffers' hands. The read clock's address comes over tens of microns from the north band, so it needs no
+# the buffers' hands; but it comes no earlier than the tree's earliest register, so that the lead doesn't widen
+# the skew, and hold repair covers what it then leaves. The read clock's address comes over tens of microns from the north band, so it needs no
 # lead and aims at the middle of the clk_fec registers' spread, to keep that tree's skew. The pin loads 25 fF,
-# as much as fifty flops, so it never shares a tree net. A driver's arrival is predicted as its own plus 20 ps
-# for the new buffer and 0.7 ps for each um of wire to the pin, which is what a 66 um hookup cost in an
-# earlier tree. Only drivers within 40 um take part, because a long hookup on a trunk net moves the whole tree.
-set buffer_delay 20.0
+# as much as fifty flops, so it never shares a tree net; a BUFx12f drives it. Only tree pins within 40 um take
+# part, because a long hookup on a trunk net moves the whole tree.
+# The arrival that a tree pin gives is first predicted as its own plus 45 ps for the new buffer and 0.7 ps for
+# each um of wire, which is what the hookups of an earlier tree cost. Then every SRAM pin's arrival is measured,
+# and a pin more than 10 ps off its target is mended, for up to five rounds: a late pin learns its own hookup
+# delay from the measurement and moves to the net that this predicts best, or sheds delay buffers; an early pin
+# gets BUFx2 delay buffers ahead of its hookup buffer, each first counted at 12 ps and then at what it measured.
+set buffer_delay 45.0
+set pad_delay 12.0
 set wire_delay 0.7
 set reach 25.0
 set hookup 40.0
-set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set tolerance 10.0
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+set pad_count 0
 sta::worst_slack_cmd max
 set trees {}
+set hooks {}
 foreach entry $sram_clocks {
   lassign $entry iterm root
   if {![dict exists $trees [$root getName]]} {
     dict set trees [$root getName] [describe_tree $root]
   }
-  lassign [dict get $trees [$root getName]] drivers registers
+  lassign [dict get $trees [$root getName]] points registers
   lassign [$iterm getAvgXY] found pin_x pin_y
   set where [list [expr {$pin_x / 1000.0}] [expr {$pin_y / 1000.0}]]
   set nearby {}
@@ -124,43 +232,96 @@ foreach entry $sram_clocks {
   if {[[$iterm getMTerm] getName] eq "rclk"} {
     set target [expr {([tcl::mathfunc::min {*}$all] + [tcl::mathfunc::max {*}$all]) / 2}]
   } elseif {[llength $nearby]} {
-    set target [expr {[tcl::mathop::+ {*}$nearby] / [llength $nearby] - 30.0}]
+    set target [expr {max([tcl::mathop::+ {*}$nearby] / [llength $nearby] - 30.0, [tcl::mathfunc::min {*}$all])}]
   } else {
     error "cts: no register of [$root getName] within $reach um of [[$iterm getInst] getName]/wclk"
   }
-  set best ""
-  set best_cost 1e9
-  foreach driver $drivers {
-    lassign $driver net arrival location
-    if {[distance $location $where] > $hookup} {
-      continue
-    }
-    set cost [expr {abs($arrival + $buffer_delay + $wire_delay * [distance $location $where] - $target)}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best $driver
-    }
-  }
-  if {$best eq ""} {
+  set chosen [choose_driver $points $where $target $buffer_delay {}]
+  if {$chosen eq ""} {
     error "cts: no tree net within $hookup um of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
+  set best [lindex $chosen 0]
   lassign $best net arrival location
 
-  # Place the buffer just outside the halo, in front of the pin
+  # Place the buffer beside the tree pin, so that the tree net takes only its input and the buffer drives the
+  # wire to the SRAM
   set sram [$iterm getInst]
   set name [string map {/ _ \\ {} [ {} ] {} . _} [$sram getName]]_[[$iterm getMTerm] getName]
   set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
-  set macro_box [$sram getBBox]
-  set side [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
-  $buffer setLocation [expr {$pin_x + $side * 2500}] $pin_y
-  $buffer setPlacementStatus PLACED
+  place_at $buffer $location
   set buffered [odb::dbNet_create $block $name]
   $buffered setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $buffered
   $iterm connect $buffered
-  puts [format "cts: %s/%s buffered from %s, driver at %.0f ps, target %.0f ps, %.0f um away" [$sram getName] \
-    [[$iterm getMTerm] getName] [$net getName] $arrival $target [distance $location $where]]
+  lappend hooks [dict create iterm $iterm buffer $buffer root [$root getName] where $where target $target \
+    driver $best tried [list [$net getName]] pads {} pad_delay $pad_delay last {}]
+}
+
+# Measure, and mend the pins that are off their targets
+proc hook_label {hook} {
+  set iterm [dict get $hook iterm]
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+for {set round 1} {$round <= 6} {incr round} {
+  set seconds [update_arrivals]
+  set mended 0
+  set updated {}
+  foreach hook $hooks {
+    lassign [dict get $hook driver] net arrival location
+    set actual [late_arrival [get_pins [hook_label $hook]]]
+    set error [expr {$actual - [dict get $hook target]}]
+    set pads [llength [dict get $hook pads]]
+    puts [format "cts: round %d, %s at %.1f ps on %s (%.1f ps, %.0f um away) with %d delay buffers, target %.1f ps, off by %+.1f ps" \
+      $round [hook_label $hook] $actual [$net getName] $arrival [distance $location [dict get $hook where]] $pads \
+      [dict get $hook target] $error]
+
+    # Learn a delay buffer's worth where only the count changed since the last round
+    lassign [dict get $hook last] last_net last_pads last_actual
+    if {$last_net eq [$net getName] && $last_pads != $pads} {
+      set step [expr {($actual - $last_actual) / ($pads - $last_pads)}]
+      if {$step > 3.0} {
+        dict set hook pad_delay $step
+      }
+    }
+    dict set hook last [list [$net getName] $pads $actual]
+    if {abs($error) > $tolerance && $round < 6} {
+      incr mended
+      set step [dict get $hook pad_delay]
+      if {$error < 0} {
+        set hook [add_pads $hook [expr {max(1, int(round(-$error / $step)))}]]
+      } elseif {$pads} {
+        set hook [remove_pads $hook [expr {max(1, int(round($error / $step)))}]]
+      } else {
+        lassign [dict get $trees [dict get $hook root]] points
+        set offset [expr {$actual - $arrival - $wire_delay * [distance $location [dict get $hook where]]}]
+        set chosen [choose_driver $points [dict get $hook where] [dict get $hook target] $offset [dict get $hook tried]]
+        if {$chosen ne "" && [lindex $chosen 1] < 3 * $error} {
+          set next [lindex $chosen 0]
+          set input [hook_input $hook]
+          $input disconnect
+          $input connect [lindex $next 0]
+          place_at [dict get $hook buffer] [lindex $next 2]
+          dict set hook driver $next
+          dict lappend hook tried [[lindex $next 0] getName]
+        } else {
+          incr mended -1
+        }
+      }
+    }
+    lappend updated $hook
+  }
+  set hooks $updated
+  puts [format "cts: round %d measured in %.0f s, %d pins mended" $round $seconds $mended]
+  if {$mended == 0} {
+    break
+  }
+}
+foreach hook $hooks {
+  set actual [late_arrival [get_pins [hook_label $hook]]]
+  puts [format "cts: %s hooked on %s with %d delay buffers at %.1f ps, target %.1f ps, off by %+.1f ps" [hook_label $hook] \
+    [[lindex [dict get $hook driver] 0] getName] [llength [dict get $hook pads]] $actual [dict get $hook target] \
+    [expr {$actual - [dict get $hook target]}]]
 }
 
 # Legalise the tree buffers inside the regions
@@ -194,24 +355,47 @@ set mux [$block findInst u_apb_clock_mux/u_mux]
 set mux_box [$mux getBBox]
 set added 0
 set delay_buffers {}
-set shift_delay [expr {[probe_arrival u_apb_clock_mux/u_mux/B1] - [probe_arrival u_core_clock_mux/u_mux/B1]}]
-while {$shift_delay < $shift_target - 6.0 && $added < 40} {
-  set input [$mux findITerm B1]
-  set net [$input getNet]
-  set buffer [odb::dbInst_create $block $delay_master shift_pclk_delay_$added]
-  $buffer setLocation [$mux_box xMin] [$mux_box yMin]
-  $buffer setPlacementStatus PLACED
-  lappend delay_buffers $buffer
-  set delayed [odb::dbNet_create $block shift_pclk_delay_net_$added]
-  $delayed setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $delayed
-  $input disconnect
-  $input connect $delayed
-  incr added
-  estimate_parasitics -placement
-  set shift_delay [expr {[probe_arrival u_apb_clock_mux/u_mux/B1] - [probe_arrival u_core_clock_mux/u_mux/B1]}]
+proc add_delay_buffers {count} {
+  for {set i 0} {$i < $count} {incr i} {
+    set input [$::mux findITerm B1]
+    set net [$input getNet]
+    set buffer [odb::dbInst_create $::block $::delay_master shift_pclk_delay_$::added]
+    $buffer setLocation [$::mux_box xMin] [$::mux_box yMin]
+    $buffer setPlacementStatus PLACED
+    lappend ::delay_buffers $buffer
+    set delayed [odb::dbNet_create $::block shift_pclk_delay_net_$::added]
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    $input disconnect
+    $input connect $delayed
+    incr ::added
+  }
 }
+proc shift_delay {} {
+  update_arrivals
+  return [expr {[probe_arrival u_apb_clock_mux/u_mux/B1] - [probe_arrival u_core_clock_mux/u_mux/B1]}]
+}
+
+# One buffer first, to learn what a buffer of the chain adds, then the rest at once, then one at a time until
+# the delay lies within 6 ps of its target
+set before [shift_delay]
+set delay $before
+if {$delay < $shift_target - 6.0} {
+  add_delay_buffers 1
+  set delay [shift_delay]
+  set step [expr {max($delay - $before, 1.0)}]
+  set more [expr {int(round(($shift_target - $delay) / $step))}]
+  if {$more > 0} {
+    add_delay_buffers [expr {min($more, 40 - $added)}]
+    set delay [shift_delay]
+  }
+  while {$delay < $shift_target - 6.0 && $added < 40} {
+    add_delay_buffers 1
+    set delay [shift_delay]
+  }
+}
+set shift_delay $delay
 foreach buffer $delay_buffers {
   $buffer setDoNotTouch 1
 }
