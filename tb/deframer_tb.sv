@@ -896,9 +896,11 @@ module deframer_tb;
   bit core_reset_seen = 1'b0;
 
   // judge no output of a domain before its reset has acted
+  // A queue memory still stores at the third core edge, from the write register's value before reset, so memory
+  // writes are judged from the fourth.
   always @(posedge clk_core) begin
     core_reset_edges = rst_core_n ? 0 : core_reset_edges + 1;
-    if (core_reset_edges >= 3) begin
+    if (core_reset_edges >= 4) begin
       core_reset_seen = 1'b1;
     end
   end
@@ -2530,6 +2532,8 @@ module deframer_tb;
     int frame;
     int payload;
     int start_run;
+    int earliest;
+    int lead;
     random_offsets(offsets);
     builder.set_seed(6, 15'd0);
     builder.pilot_errors[2] = 5;
@@ -2576,7 +2580,19 @@ module deframer_tb;
     set_lane_enable(8'h7f, "lane 7 off");
     wait_for_start(8'h7f, 8000.0, "seven lanes");
     @(negedge clk_core);
-    transmit_position[7] += FRAME_SYMBOLS - EXCESS_SKEW_SYMBOLS;
+
+    // measure the step back from the earliest other lane
+    // The random offsets can leave lane 7 up to 159 symbols ahead of every other lane, and a step of 256 from there
+    // ends between 160 and 256 symbols behind, where the merger may still align. Whole cycles keep the lane's phase.
+    earliest = transmit_position[0];
+    for (int lane = 1; lane < LANES - 1; lane++) begin
+      if (transmit_position[lane] > earliest) begin
+        earliest = transmit_position[lane];
+      end
+    end
+    lead = transmit_position[7] > earliest ? transmit_position[7] - earliest : 0;
+    lead = (lead + SLOTS - 1) / SLOTS * SLOTS;
+    transmit_position[7] += FRAME_SYMBOLS - EXCESS_SKEW_SYMBOLS - lead;
     check_taking_part = 1'b0;
     set_lane_enable(8'hff, "lane 7 beyond the legal skew");
     while (!model.lanes[7].writing) begin
