@@ -83,16 +83,16 @@ First review
      - 20 um channels, rows 73.4 um wide in the 84 um east half, and at least one hold buffer per SRAM input in the
        budget.
      - utilisation by region in ``scripts/check_floorplan.tcl`` on the placed design, and the hold-buffer report by
-       cause: 42% in each channel and 297 buffers (0.27% of cell area) on SRAM pins after clock-tree repair (met, not
-       yet on a routed layout)
+       cause: 41 to 43% in the channels and 349 buffers (0.32% of cell area) on SRAM pins after clock-tree repair on the
+       frozen outline (met, not yet on a routed layout)
    * - R10
      - An LVT ``clk_core`` tree from the middle of the south edge to the north-west corner, with its multiplexer and a
        lane ICG, came to 385 to 420 ps against 350.
      - medium
      - SLVT tree buffers, multiplexers and ICGs, clock wires on M5 and M6, clock pins under their domains, insertion
        checked at placement.
-     - the project's skew and insertion script after clock tree synthesis: ``clk_core`` 288.7 ps at SS (met); final
-       layout not yet run
+     - the project's skew and insertion script after clock tree synthesis: ``clk_core`` 288.2 ps at SS on the frozen outline
+       (met); final layout not yet judged
    * - R11
      - The cell ceiling of 100,000 in the limits looked looser than the required 50,000, and no goal was set on clock
        skew and latency.
@@ -100,15 +100,15 @@ First review
      - Not adopted. The ceiling is twice the estimate because synthesis settings alone move the count by half, and
        ``CORRELATOR_LENGTH`` holds the size near 50,000. The sign-off skew and latency figures cover one level's
        registers and not the SRAM clock pins, and the project's script measures all sinks.
-     - the project's skew and insertion script, with a pending row while it fails: 85.4 and 116.6 ps at SS after clock
-       tree synthesis (open)
+     - the project's skew and insertion script, with a pending row while it fails: 76.5 and 80.2 ps at SS after clock
+       tree synthesis on the frozen outline (``clk_fec`` open by 0.2 ps)
    * - R12
      - An 18 um north band held 1,690 um2 of cells (56%) before the merger, clock and repair buffers, and offered about
        490 usable tracks eastward for the crossbar broadcast.
      - medium
      - A 26 um band, the SRAM rows moved down, and the register file in a south strip of the west half.
-     - placement density and global-route congestion of the band: 60.5% after clock-tree repair, and a global route
-       with 3 overflow, none of it in the band (met)
+     - placement density and global-route congestion of the band: 60.8% after clock-tree repair, and a global route
+       with no overflow on the frozen outline (met)
 
 Second review
 =============

@@ -57,7 +57,8 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $iterations -verbose 1
 set markers 0
 if {[file exists $reports/eco_drc.rpt]} {
   set markers [llength [regexp -all -inline {violation type:} [exec cat $reports/eco_drc.rpt]]]

@@ -61,8 +61,10 @@ if {[string is integer -strict $antenna_nets] && $antenna_nets > 0} {
 }
 
 # Route in detail on the pinned thread count
+# ROUTE_ITERATIONS caps the router's passes where a run must end in time; markers then remain.
+set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
 detailed_route -output_drc $reports/route_drc.rpt \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter $iterations -verbose 1
 set markers 0
 if {[file exists $reports/route_drc.rpt]} {
   set markers [llength [regexp -all -inline {violation type:} [exec cat $reports/route_drc.rpt]]]

@@ -1,0 +1,137 @@
+=====================================
+First full pass on the frozen outline
+=====================================
+
+The frozen RTL (last change ``25c823a``) on the frozen outline of 178.416 x 107.460 um, built from synthesis with
+``make scan cts route gds final`` at 8 threads, with ``flow/cts.tcl`` of commit ``7337b30``. Timing after the tree
+is from ``flow/timing.tcl`` with estimated wires, one session a mode and corner.
+
+Scan and placement
+==================
+
+Placement and scan chains were rebuilt on the frozen outline. The chains are stitched by placement inside each domain,
+as before (1361 or 1362 flops in each of the five ``clk_core`` chains, 786 and 787 in the two ``clk_fec`` chains, 514
+in the ``pclk`` chain). Global placement took 101 s, placement with repair 241 s and the scan stage 182 s.
+
+SRAM clock hookup
+=================
+
+In the earlier tree the SRAM clock pins were hung by a predicted delay, and the late ones ended 30 to 57 ps after
+their targets. ``flow/cts.tcl`` now measures every SRAM clock pin after hooking it and mends the pins that are more
+than 10 ps off. A late pin moves to an earlier tree net, using the hookup delay that it has just measured. An early
+pin gets BUFx2 delay buffers ahead of its BUFx12f. The hookup buffer is placed beside the tree pin, so that the tree
+net carries only its input and the buffer drives the wire to the SRAM.
+
+Two intermediate attempts on the same placement showed the two effects separately:
+
+=====================================================  ===========  ===========  =====================
+Hookup                                                 Pins within  Skew SS      Skew SS
+                                                       10 ps        ``clk_core``  ``clk_fec``
+=====================================================  ===========  ===========  =====================
+Predicted delay, buffer at the SRAM (earlier tree)     not kept     85.4 ps      116.6 ps
+Measured, moves only, buffer at the SRAM               8 of 16      not run      not run
+Measured, delay buffers, buffer at the SRAM            13 of 16     115.5 ps     87.8 ps
+Measured, delay buffers, buffer beside the tree pin    16 of 16     76.5 ps      80.2 ps
+=====================================================  ===========  ===========  =====================
+
+In the third row six SRAM pins hung with up to 38 um of wire on one level-1 ``clk_core`` net, which made its whole
+subtree about 30 ps late (``g_queue[5].u_write/write_data[17]_reg`` at 307.6 ps). Moving the buffer to the tree pin
+removed that load. The write clock's lead of 30 ps under its neighbours now stops at the tree's earliest register,
+because a lead beyond it widens the skew, and hold repair buffers the write data instead.
+
+::
+
+   cts: u_queues/g_queue\[0\].u_memory/u_sram/wclk hooked on clknet_3_6_0_core_clock_regs with 1 delay buffers at 242.7 ps, target 240.3 ps, off by +2.4 ps
+   cts: u_queues/g_queue\[4\].u_memory/u_sram/rclk hooked on clknet_3_6_0_fec_clock with 2 delay buffers at 238.8 ps, target 229.9 ps, off by +8.9 ps
+   cts: u_queues/g_queue\[7\].u_memory/u_sram/rclk hooked on clknet_4_10__leaf_fec_clock with 0 delay buffers at 239.1 ps, target 229.9 ps, off by +9.2 ps
+   cts: shift pclk branch delayed 131.3 ps by 8 buffers, against 128.2 ps between the clk_core and pclk means at SS
+
+The shift delay is now sized from one measured buffer, and the tree stage took 953 s.
+
+Timing after the tree
+=====================
+
+=============================  ==============  ==============  ===============
+Step                           Setup WNS (SS)  Hold WNS        Hold buffers
+=============================  ==============  ==============  ===============
+After the tree, ``func``       -83.1 ps        -75.8 ps
+After ``func`` repair          +0.2 ps         +4.2 ps         3,225
+Shift, before its repair                       -38.7 ps
+After ``shift`` repair                         +4.8 ps         815
+=============================  ==============  ==============  ===============
+
+::
+
+   mode   cnr clock     check    WNS ps      TNS ps  failing
+   func   SS  clk_core  setup       0.2         0.0        0
+   func   SS  clk_fec   setup       0.6         0.0        0
+   func   FF  clk_core  hold        4.3         0.0        0
+   func   FF  clk_fec   hold        5.0         0.0        0
+   func   FF  pclk      hold        6.6         0.0        0
+   shift  SS  scan_clk  hold       18.2         0.0        0
+   shift  FF  scan_clk  hold        2.6         0.0        0
+
+``scripts/clock_tree.tcl`` (``func``, estimated wires):
+
+=============  ==========  ==========  ==========  ==========
+Clock          Insertion   Skew SS     Insertion   Skew FF
+               SS                      FF
+=============  ==========  ==========  ==========  ==========
+``clk_core``   288.2 ps    76.5 ps     189.9 ps    58.9 ps
+``clk_fec``    258.0 ps    80.2 ps     180.8 ps    61.2 ps
+``pclk``       123.7 ps    25.4 ps     80.3 ps     17.3 ps
+=============  ==========  ==========  ==========  ==========
+
+``clk_fec`` misses 80 ps by 0.2 ps at SS, between the merger's ``fec_data[23]`` register and the FEC bridge's
+``config_load`` register, both ordinary sinks of the tree.
+
+``scripts/cell_mix.tcl`` on the repaired tree:
+
+::
+
+   cell_mix: 55613 standard cells, 7961.8 um2; 8 macros; 2726 tap, fill and decap cells
+   cell_mix: SLVT   1664 cells    3.0% of cells (limit 25%),   3.4% of area  PASS
+   cell_mix: hold buffers   4040 cells    294.5 um2   3.70% of standard-cell area (limit 8%)  PASS
+   cell_mix:   shift          370 cells     27.0 um2   0.34%
+   cell_mix:   SRAM pins      349 cells     25.4 um2   0.32%
+   cell_mix:   crossings       41 cells      3.0 um2   0.04%
+   cell_mix:   functional    3280 cells    239.1 um2   3.00%
+   cell_mix: utilisation core                         55.4% (cells, taps and SRAMs over the core)
+   cell_mix: utilisation region north_band     2807.7 um2 in   4616.1 um2   60.8%
+
+Global route
+============
+
+``flow/route.tcl`` left no overflow, with 640,240 um of wire:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              417064        169680           40.68%             0 /  0 /  0
+   M3              593003        291737           49.20%             0 /  0 /  0
+   M4              454942        157187           34.55%             0 /  0 /  0
+   M5              463494        159479           34.41%             0 /  0 /  0
+   M6              342918         88723           25.87%             0 /  0 /  0
+   M7              342564         48319           14.11%             0 /  0 /  0
+
+Detailed route
+==============
+
+The router's passes, uncapped, at 8 threads (the run was stopped in its seventh pass):
+
+=======  ===========  ==========
+Pass     Markers      Time
+=======  ===========  ==========
+0        35,500       29.5 min
+1        15,058       34.9 min
+2        14,615       25.6 min
+3        6,668        20.3 min
+4        5,335        12.9 min
+5        5,016        9.1 min
+=======  ===========  ==========
+
+After pass 5 most markers were on M4 and M5: end-of-line keep-outs on M5 (1,679) and M4 (452), rectangle-only
+shapes on M4 (700), and metal spacing on M4 (338). The count fell by about 6% a pass, so the 64 passes would not
+have ended in the time left, and the router writes nothing until it ends. The run was therefore stopped and routed
+again with ``ROUTE_ITERATIONS=4`` at 14 threads, which leaves the markers of pass 3 in the layout, so that this pass
+reaches a GDS and a whole sign-off run. The ECO stage's router is capped the same way.
