@@ -135,3 +135,32 @@ shapes on M4 (700), and metal spacing on M4 (338). The count fell by about 6% a 
 have ended in the time left, and the router writes nothing until it ends. The run was therefore stopped and routed
 again with ``ROUTE_ITERATIONS=4`` at 14 threads, which leaves the markers of pass 3 in the layout, so that this pass
 reaches a GDS and a whole sign-off run. The ECO stage's router is capped the same way.
+
+The capped run at 14 threads repeated the uncapped one pass for pass (35,500, 15,058, 14,615 and 6,668 markers) and
+ended after pass 4 with 5,335 markers in 84 minutes, 535,677 um of wire and 693,902 vias:
+
+::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0     69      0    188      0     64      0      1      0
+   EOL                  0     42      0     52      0     51      0    263      0      3      0      0
+   Metal Spacing        2     29      0     71      0    364      0    171      0      2      0      0
+   Rect Only            0      0      0      0      0    740      0      0      0      0      0      0
+   Short                0    108     11    120      1     46    187    189      5     13      0      0
+   eolKeepOut           0    168      0    168      0    491      0   1672      0     27      0      0
+
+ECO stage
+=========
+
+Extracted, the routed layout missed setup by 44.2 ps at SS (74 endpoints, TNS -1,040.4 ps) and hold by 10.1 ps at FF,
+in ``func`` with ``scan_en`` free. Three runs of ``flow/eco.tcl``:
+
+1. ``repair_timing`` after ``global_route -start_incremental`` on the reread database stopped with RSZ-0074 (no global
+   route for a net that it rebuffered), because the database keeps no global routes.
+2. A fresh global route ahead of it stopped the same way.
+3. Setup repair by sizing only (52 cells resized, 36 of them to a faster threshold voltage) and hold repair (47
+   buffers) ran, and 581 nets were stripped and rerouted. The incremental detailed route then counted over a
+   million markers at half of its first pass, and the run was stopped.
+
+The layout of this pass is therefore the router's, finished with ``ECO_REPAIR=0`` (fill, supply connections, the
+database, DEF, netlist and parasitics written), and carries the timing misses above.
