@@ -80,8 +80,13 @@ if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) == 0} {
 }
 
 # Fill every gap in the rows
-# Plain fillers only, since decaps added after routing can break spacing to the wires above them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers of each threshold voltage, since each implant takes its own, and no decaps, which can break
+# spacing to the wires above them.
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 check_placement
 
@@ -89,7 +94,7 @@ check_placement
 # The database and DEF come first, because extraction drops the router's patches.
 write_db $build/6_final.odb
 write_def $build/6_final.def
-write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $build/6_final.v
+write_verilog -remove_cells [list {*}$fillers TAPCELL_ASAP7_75t_L] $build/6_final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 puts "eco: wrote 6_final.odb, .def, .v and .spef"
