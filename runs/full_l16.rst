@@ -164,3 +164,75 @@ in ``func`` with ``scan_en`` free. Three runs of ``flow/eco.tcl``:
 
 The layout of this pass is therefore the router's, finished with ``ECO_REPAIR=0`` (fill, supply connections, the
 database, DEF, netlist and parasitics written), and carries the timing misses above.
+
+Routed timing and clock trees
+=============================
+
+``make final`` (``flow/timing.tcl`` with the final SPEF, one session a mode and corner):
+
+::
+
+   mode   cnr clock     check    WNS ps      TNS ps  failing
+   func   SS  clk_core  setup     -37.2      -259.8       19
+   func   SS  clk_fec   setup     -44.2      -780.7       55
+   func   TT  clk_fec   hold       -3.7        -4.6        2
+   func   FF  clk_core  hold       -1.7        -2.7        2
+   func   FF  clk_fec   hold      -10.1       -34.4       10
+   shift  SS  scan_clk  hold        3.2         0.0        0
+   shift  TT  scan_clk  hold       -5.8       -46.4       13
+   shift  FF  scan_clk  hold      -10.7      -140.9       28
+
+Against the estimate after the tree (setup +0.2 ps, hold +4.3 ps), the routed wires cost about 45 ps of setup at SS
+and 15 ps of hold at FF. The worst setup path runs from the merger's ``merger_taking_part[4]`` to queue 0's read
+pointer, and the worst shift hold path from ``rst_fec_n`` into the register file's reset observer.
+
+``scripts/clock_tree.tcl`` with the final SPEF (``func``):
+
+=============  ==========  ==========  ==========  ==========
+Clock          Insertion   Skew SS     Insertion   Skew FF
+               SS                      FF
+=============  ==========  ==========  ==========  ==========
+``clk_core``   275.7 ps    79.3 ps     184.6 ps    61.1 ps
+``clk_fec``    254.0 ps    97.9 ps     179.8 ps    77.1 ps
+``pclk``       124.0 ps    27.0 ps     80.8 ps     19.1 ps
+=============  ==========  ==========  ==========  ==========
+
+``clk_fec`` misses at SS between the merger's ``fec_data[23]`` register and the FEC bridge's ``read_data[7]`` register.
+
+Own checks on the final layout
+==============================
+
+``scripts/cell_mix.tcl`` on ``6_final.odb`` gave the same cells as after the tree (the ECO made no change): 55,613
+standard cells, 7,961.8 um2, SLVT 3.0%, hold buffers 3.70% of cell area (shift 0.34%, SRAM pins 0.32%, crossings
+0.04%, functional 3.00%), core utilisation 55.4%, and PASS. ``scripts/scan_flush.sh`` on ``6_final.v`` pushed a
+pattern through all eight chains and passed (155 s of simulation).
+
+Sign-off
+========
+
+``signoff run signoff/deframer.toml --record`` on this build (GDS streamed by ``flow/gds.py`` in 20 s) took 36 minutes
+and ended SIGNOFF FAIL with 21 checks passed:
+
+::
+
+   FAIL  grid         6 of 7 items passed, 136 s
+   FAIL  lvs          5 of 7 items passed, 491 s
+   PASS  power        6 of 6 items passed, 1034 s
+   ERROR ir           0 of 1 items passed, 1035 s
+   PASS  gatesim      22 of 22 items passed, 1359 s
+   FAIL  drc          2 of 15 items passed, 1402 s
+   FAIL  routing      3 of 45 items passed, 1423 s
+   FAIL  electrical   10 of 13 items passed, 1499 s
+   FAIL  slack        30 of 36 items passed, 1503 s
+   PASS  clocks       16 of 16 items passed, 2146 s
+   SIGNOFF FAIL deframer (not signed off): 21 passed; failed: grid, routing, ir, drc, lvs, slack, electrical
+
+``grid`` found the 16 supply pins of the eight shift-clock delay buffers on no net: ``flow/cts.tcl`` makes them
+dont_touch, and ``global_connect`` then passes them by. ``ir`` cannot count their current and stops. ``routing``,
+``drc`` and ``lvs`` follow the capped router's markers (206 shorts, and 4 M2 wires of the database missing from the
+GDS). ``electrical`` found 349 pins over the SDC's 320 ps slew at SS, the worst at the crossbar packers (401 ps), and
+27 ports that meet logic with no buffer. ``gatesim`` passed once the testbench put lane 7 beyond the legal skew from
+any start (commit ``e94c1fa``). Each miss stands in ``signoff/pending``.
+
+Not run in this pass: the four-state simulation on the final netlist, the scan flush's bad case, and an ECO repair on
+the routed layout.

@@ -15,10 +15,12 @@ Run                                   Stage reached   WNS core / fec  TNS core/f
 *Read sides in the north band*        placed          0.0 / +2.4      0 / 0          n/a     not run   n/a    52,138, 7,247
 Back-end trial on length 16 placement detailed route  -213.0 / -190.5 after CTS      -88.1   6,333     65,254 n/a
 *Scan chains and clock trees*         route pass 0    -3.9 / +0.7     -3.9 / 0       +1.4    3         46,504 55,222, 7,932
+*First full pass*                     GDS, signoff    -37.2 / -44.2   -260 / -781    -10.7   0         5,335  55,613, 7,962
 ====================================  ==============  ==============  =============  ======  ========  =====  ================
 
 The cell area is that of the synthesised cells on the floorplan, and after the clock tree that of the repaired
 database. In the clock-tree row, timing is that of the repaired tree with estimated wires, hold is the worst of both
 modes at FF, the overflow is that of the global route of the repaired tree, and the DRC count is the router's markers
-after its first pass. ``runs/placed.png`` is the picture of the last placed
+after its first pass. In the full-pass row, timing is routed and extracted (``make final``), hold is the worst of both
+modes at FF, and the DRC count is the capped router's markers. ``runs/routed.png`` is its picture. ``runs/placed.png`` is the picture of the last placed
 run, written by ``flow/image.tcl`` and scaled to 800 pixels wide.

@@ -7,58 +7,84 @@ per `clk_fec` cycle. It is one flat block in ASAP7 at 1.125 GHz (SS, 0.63 V, 100
 128 x 64 SRAM queues between `clk_core` and `clk_fec`, an APB3 register file on `pclk`, and a scan shift mode on
 `scan_clk`.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-The picture is the placed design of run `runs/placed_l16.rst` (`make place`, `flow/image.tcl`, scaled to 800 pixels): the
-north band with the input registers, crossbar, merger and read sides under the two pin groups, the eight lane strips
-in the west half, the register file in the south strip, and the SRAMs as mirrored pairs around two channels in the
-east half.
+The picture is the routed layout of the first full pass (`runs/full_l16.rst`, `make final`, `flow/image_routed.tcl`,
+scaled to 800 pixels): the north band with the input registers, crossbar, merger and read sides under the two pin
+groups, the eight lane strips in the west half, the register file in the south strip, and the SRAMs as mirrored
+pairs around two channels in the east half. The placed picture of the same floorplan is `runs/placed.png`.
 
 ## Status
 
-Not signed off. The RTL, specification, testbench, constraints and the flow through clock-tree repair are in place.
-Scan chains, clock trees and repair in both modes have been run on the placed design (`runs/cts_l16.rst`): setup at SS
-misses by 3.9 ps on one path, hold is met in both modes, and the clock insertion delays meet 350 ps, but skew misses
-80 ps on both fast clocks because of how the SRAM clock pins are hooked to the trees. A global route of the repaired
-tree left 3 overflow, and the first detailed-routing pass 46,504 markers. The end of detailed routing, the GDS and
-the whole `signoff run` have not yet been completed, so no check on a routed layout has been run. The routed ECO stage
-(`flow/eco.tcl`) has never run. The bump feed points under `[power]` in `signoff/deframer.toml` are those that
-`flow/power_grid.tcl` reports on the frozen outline, since the bump array is counted from the die's corner. The figures below come from the commit that adds this
-README and the runs named in each row.
+Not signed off. The first full pass has been run on the frozen RTL and outline (`runs/full_l16.rst`): placement, scan
+chains, clock trees with repair in both modes, routing, the layout finished without ECO repair, the GDS and a whole
+`signoff run signoff/deframer.toml`. The layout is dirty. The detailed router was capped at five passes
+(`ROUTE_ITERATIONS=4`), because uncapped it fell by only about 6% a pass after its sixth, and it left 5,335 markers,
+most of them end-of-line keep-outs on M5 and rectangle-only shapes on M4. Extracted, the routed layout misses setup by
+44.2 ps at SS (74 endpoints) and hold by 10.1 ps at FF. The ECO stage (`flow/eco.tcl`) could not repair it: rebuffering
+stopped with RSZ-0074 on the reread database, and after sizing-only repair the incremental detailed route restarted
+from over a million markers. The layout of this pass was therefore finished with `ECO_REPAIR=0`.
 
-The RTL is frozen. Its last change is commit `25c823a`, and the freeze is declared by the commit that adds this
-paragraph. From here on an RTL change needs a reason from a report, a review or a failing test. The outline is fixed
-in `flow/floorplan.tcl` at 178.416 x 107.460 um (`die_area_um2` 19,172.6), 5:3 with the long edge north. It gives 52%
-utilisation of the core to the placed cells and taps (7,354 um2) and SRAMs (2,247 um2) of the placement in
-`runs/placed_l16.rst`. The clock-tree run above still used that placement's die of 177.552 x 106.920 um.
+The whole run (`signoff run signoff/deframer.toml --record`, commit `015cc7e` with the filler fix of the commit after
+it, build of this pass) ended SIGNOFF FAIL: 21 checks passed and 7 failed, each standing in `signoff/pending` with its
+figure. Passed: lock, design, bench, coverage, mutants, gatesim (all 11 bench runs on the synthesised and final
+netlists from ones and three random starts), size, equiv, rtl, structure, crossings, placement, macros, power
+(117.5 mW), corners, parasitics, clocks, sdc, constrained, exceptions and goals. Failed: routing, drc and lvs (the
+capped router's markers and shorts), slack (the misses above), electrical (349 pins over the 320 ps slew at SS, and
+27 ports with no buffer), grid (the eight shift-clock delay buffers were left off the supply nets, because they were
+made dont_touch before `global_connect`), and ir, which cannot run while those cells have no supply. The run's
+figures are in `runs/signoff.csv`.
+
+The RTL is frozen. Its last change is commit `25c823a`, and the freeze was declared with commit `0c9cd31`. From
+there on an RTL change needs a reason from a report, a review or a failing test. None has been made since. The one
+gate-level failure of this pass (`gatesim`, the `errors` run from a random start) was a testbench fault, and the
+testbench was corrected in commit `e94c1fa` (lane 7 is now put beyond the legal skew from any start offsets). The
+outline is fixed in `flow/floorplan.tcl` at 178.416 x 107.460 um (`die_area_um2` 19,172.6), 5:3 with the long edge
+north, which gives 52% utilisation of the core to the placed cells and taps (7,354 um2) and SRAMs (2,247 um2) of the
+placement in `runs/placed_l16.rst`.
+
+The figures below come from the build of commit `015cc7e` and its successor, and the runs named in each row.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Payload delivered at `fec_data` | at least 34.3 Gsymbol/s | 34.326 | `signoff run --only bench`, `+test=workload` |
+| Payload delivered at `fec_data` | at least 34.3 Gsymbol/s | 34.326 | `signoff run`, bench `+test=workload` |
 | Input pin to SRAM write | at most 7 `clk_core` cycles | 6 | bench, every payload symbol of every run |
 | SRAM read to output pin | at most 5 `clk_fec` cycles | 2 | bench, every delivered word |
-| Placed cells | about 50,000 | 52,138 | `runs/placed_l16.rst` |
-| Setup slack, func, SS, after the clock tree (estimated wires) | at least 0 | -3.9 ps (`clk_core`), +0.7 ps (`clk_fec`) | `runs/cts_l16.rst` |
-| Hold slack, func, FF, after the clock tree | at least 0 | +5.0 ps (`clk_core`), +5.1 ps (`clk_fec`) | `runs/cts_l16.rst` |
-| Hold slack, shift, SS and FF, after the clock tree | at least 0 | +11.2 ps, +1.4 ps | `runs/cts_l16.rst` |
-| Setup and hold slack, both modes, SS, TT, FF, routed | at least 0 | open: no routed layout yet | |
-| Hold buffers | at most 8% of cell area | 3.37% (3,670 cells: shift 0.38%, SRAM pins 0.27%, crossings 0.05%, functional 2.68%) | `scripts/cell_mix.tcl` on the clock-tree database, `runs/cts_l16.rst` |
-| Insertion delay, `clk_core` and `clk_fec` | at most 350 ps | 288.7 ps, 292.8 ps (SS) | `runs/cts_l16.rst` |
-| Skew, `clk_core` and `clk_fec`, SRAM pins included | at most 80 ps | 85.4 ps, 116.6 ps (SS); 57.1 ps, 84.3 ps (FF) | `runs/cts_l16.rst` |
-| SLVT share | at most 25% of cells | 3.0% (1,644 of 55,222 cells) | `scripts/cell_mix.tcl` on the clock-tree database |
-| Static IR drop | at most 3% per rail | 1.87% VDD, 1.61% VSS (estimate, placed design, assumed bumps, TT) | `flow/power_grid.tcl`, analyze_power_grid |
-| Coverage, lines and branches | at least 90% | pass | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `signoff run --only mutants` |
+| Standard cells after the tree | about 50,000 | 55,613 (7,961.8 um2) | `scripts/cell_mix.tcl` on the final database |
+| Setup slack, func, SS, routed and extracted | at least 0 | -37.2 ps (`clk_core`), -44.2 ps (`clk_fec`), 74 endpoints | `make final` (`flow/timing.tcl`), `runs/full_l16.rst` |
+| Hold slack, func, FF, routed and extracted | at least 0 | -1.7 ps (`clk_core`), -10.1 ps (`clk_fec`), +4.6 ps (`pclk`) | `make final` |
+| Hold slack, shift, SS and FF, routed and extracted | at least 0 | +3.2 ps, -10.7 ps (28 endpoints) | `make final` |
+| Setup and hold after the tree (estimated wires) | at least 0 | setup +0.2 / +0.6 ps (SS), hold +4.3 ps (FF), shift hold +2.6 ps (FF) | `runs/full_l16.rst` |
+| Hold buffers | at most 8% of cell area | 3.70% (4,040 cells: shift 0.34%, SRAM pins 0.32%, crossings 0.04%, functional 3.00%) | `scripts/cell_mix.tcl` on the final database |
+| Insertion delay, `clk_core` and `clk_fec`, routed | at most 350 ps | 275.7 ps, 254.0 ps (SS) | `scripts/clock_tree.tcl` with the final SPEF |
+| Skew, `clk_core` and `clk_fec`, SRAM pins included, routed | at most 80 ps | 79.3 ps, 97.9 ps (SS); 61.1 ps, 77.1 ps (FF) | `scripts/clock_tree.tcl` with the final SPEF |
+| SLVT share | at most 25% of cells | 3.0% (1,664 of 55,613 cells) | `scripts/cell_mix.tcl` on the final database |
+| Utilisation of the core | 52% at placement | 55.4% after the tree (north band 60.8%, lanes 50%, channels 41 to 43%) | `scripts/cell_mix.tcl` on the final database |
+| Detailed-route markers | none | 5,335 (router capped at five passes) | `flow/route.tcl`, `runs/full_l16.rst` |
+| Static IR drop | at most 3% per rail | not measured on the layout (`ir` could not run) | `signoff run` |
+| Coverage, lines and branches | at least 90% | pass | `signoff run` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (survivors 10, 11, 17 and 101, 106, each still waiting for a better test) | `signoff run` |
 
-Open items with their figures stand in `signoff/pending`. Checks that `signoff` makes without a routed layout were run
-on the scanned placement: `crossings` passes with the crossing schemes listed in `signoff/deframer.toml`, `equiv` and
-`rtl` pass (123 of 28,278 compare points rest on random cycles), `size` passes, and `structure` passes once the unused
-APB address and data bits are listed. The own scan shift simulation (`make scan-flush`) passed all eight chains on
-the netlists of the scanned placement and of the repaired clock tree, and refused a netlist with two links of chain 5
-swapped (`make test-scan-flush`). The bad case `tests/cases/scan_plain_flop.tcl` is refused, but by the region
-rule rather than the scan-flop rule that it was written for, so that rule has not been seen to fail. `make ci`, with coverage
-added at the freeze, passed on a clean clone of commit `0c9cd31` in 24 minutes: 4 passed, 0 failed. The run table
-and the record of each run are in `runs/`.
+Open items with their figures stand in `signoff/pending`: the seven failed sign-off checks, the routed skew of
+`clk_fec`, and the review's case on `rx_*` input hold, which waits for a routed layout that meets hold. The own checks
+on the final layout ran as follows. `scripts/cell_mix.tcl` passed (hold buffers and SLVT share above). The scan shift
+simulation (`scripts/scan_flush.sh`) pushed a pattern through all eight chains of `6_final.v` and passed, and it
+refused a netlist with two links of chain 5 swapped in the earlier pass (`make test-scan-flush`). `scripts/clock_tree.tcl` with the final
+SPEF failed on `clk_fec` skew at SS. The four-state simulation (`make xcheck`) was not run on the final netlist in this
+pass. The bad case `tests/cases/scan_plain_flop.tcl` is refused, but by the region rule rather than the scan-flop rule
+that it was written for, so that rule has not been seen to fail. `scripts/scan_flush.sh` repeats the model generation
+of `scripts/xcheck.sh`. `make ci` passed on a clean clone of commit `0c9cd31` (24 minutes, 4 passed); on commit
+`e94c1fa` its function part (`signoff run --only lock,design,bench,coverage,mutants`) passed on a clean clone, and
+the rest of CI has no input that changed since. The run table and the record of each run are in `runs/`.
+
+To be attacked first in the next pass:
+
+1. Connect the shift-clock delay buffers to the supplies in `flow/cts.tcl` (grid, ir).
+2. Find why the router stalls near 5,000 markers on M4 and M5 (the SRAM pins' rectangle-only shapes, the clock
+   nets' spacing rule on M5), then route uncapped and run the ECO stage on a clean layout.
+3. Take the ECO stage's repair past RSZ-0074 (rebuffering needs global routes on the reread database), and fix the
+   routed setup miss on the merger's read pointer path and the hold misses.
+4. Pad the early `clk_fec` leaves at the merger's output registers to bring its routed skew under 80 ps.
 
 ## Building
 
@@ -73,6 +99,10 @@ it to a cache by hand if you like).
 | `make scan cts route gds` | Scan chains, clock trees with repair in both modes, routing with the ECO stage, and the GDS, one stage at a time |
 | `make own-checks` | The project's own checks: four-state simulation, cell mix and hold buffers by cause, clock skew and insertion, and the scan shift through every chain |
 | `make signoff` | The whole flow to GDS, then `signoff run signoff/deframer.toml` and the own checks (hours) |
+
+`make route` takes two settings from the environment. `ROUTE_ITERATIONS` caps the detailed router's passes (64 by
+default), and `ECO_REPAIR=0` finishes the routed layout without the ECO stage's repair. The first full pass was
+routed with `ROUTE_ITERATIONS=4` at 14 threads and finished with `ECO_REPAIR=0`. The other stages ran at 8 threads.
 
 ## Layout of the repository
 
