@@ -25,8 +25,7 @@ most of them end-of-line keep-outs on M5 and rectangle-only shapes on M4. Extrac
 stopped with RSZ-0074 on the reread database, and after sizing-only repair the incremental detailed route restarted
 from over a million markers. The layout of this pass was therefore finished with `ECO_REPAIR=0`.
 
-The whole run (`signoff run signoff/deframer.toml --record`, commit `015cc7e` with the filler fix of the commit after
-it, build of this pass) ended SIGNOFF FAIL: 21 checks passed and 7 failed, each standing in `signoff/pending` with its
+The whole run (`signoff run signoff/deframer.toml --record`, commit `e721602`, build of this pass) ended SIGNOFF FAIL: 21 checks passed and 7 failed, each standing in `signoff/pending` with its
 figure. Passed: lock, design, bench, coverage, mutants, gatesim (all 11 bench runs on the synthesised and final
 netlists from ones and three random starts), size, equiv, rtl, structure, crossings, placement, macros, power
 (117.5 mW), corners, parasitics, clocks, sdc, constrained, exceptions and goals. Failed: routing, drc and lvs (the
@@ -43,7 +42,7 @@ outline is fixed in `flow/floorplan.tcl` at 178.416 x 107.460 um (`die_area_um2`
 north, which gives 52% utilisation of the core to the placed cells and taps (7,354 um2) and SRAMs (2,247 um2) of the
 placement in `runs/placed_l16.rst`.
 
-The figures below come from the build of commit `015cc7e` and its successor, and the runs named in each row.
+The figures below come from the build of commit `e721602` and the runs named in each row.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
