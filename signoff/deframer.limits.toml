@@ -75,3 +75,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_payload_gsps"
 min = 34.3
+
+# Outline fixed at RTL freeze: 178.416 x 107.460 um, 5:3, from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 19172.6
