@@ -136,8 +136,8 @@ ci:
 # Back end: scan chains, clock trees, routing, GDS and sign-off
 INPUTS_SCAN := $(SETUP) flow/scan_chains.tcl $(SDC_FUNC)
 INPUTS_CTS := $(SETUP) flow/corners.tcl flow/cts.tcl flow/cts_repair.tcl flow/shift_repair.tcl flow/timing.tcl scripts/clock_tree.tcl $(SDC_FUNC) $(SDC_SHIFT)
-INPUTS_ROUTE := $(SETUP) flow/route.tcl $(SDC_FUNC)
-INPUTS_ECO := $(SETUP) flow/corners.tcl flow/eco.tcl $(SDC_FUNC)
+INPUTS_ROUTE := $(SETUP) flow/corners.tcl flow/route.tcl $(SDC_FUNC)
+INPUTS_ECO := $(SETUP) flow/corners.tcl flow/extract.tcl flow/eco.tcl flow/finish.tcl $(SDC_FUNC) $(SDC_SHIFT)
 INPUTS_FINAL := $(SETUP) flow/timing.tcl flow/image_routed.tcl scripts/clock_tree.tcl $(SDC_FUNC) $(SDC_SHIFT)
 INPUTS_GDS := flow/gds.py
 KLAYOUT ?= klayout
@@ -195,9 +195,15 @@ $(BUILD)/6_1_route.odb: $(BUILD)/route.stamp $(BUILD)/6_cts.odb
 	$(call run_stage,6_route,$(OPENROAD) -exit -no_init flow/route.tcl)
 	@grep "^route:\|Total wire length\|Total number of vias" $(BUILD)/logs/6_route.log
 
+# Each ECO round repairs one mode on the parasitics extracted from the round before, then the rows are filled
 $(BUILD)/6_final.odb: $(BUILD)/eco.stamp $(BUILD)/6_1_route.odb
-	$(call run_stage,6_eco,$(OPENROAD) -exit -no_init flow/eco.tcl)
-	@grep "^eco:\|worst slack" $(BUILD)/logs/6_eco.log
+	$(call run_stage,6_extract_route,STAGE=6_1_route $(OPENROAD) -exit -no_init flow/extract.tcl)
+	$(call run_stage,6_eco_func,ECO_MODE=func ECO_IN=6_1_route ECO_OUT=6_2_eco_func $(OPENROAD) -exit -no_init flow/eco.tcl)
+	$(call run_stage,6_extract_func,STAGE=6_2_eco_func $(OPENROAD) -exit -no_init flow/extract.tcl)
+	$(call run_stage,6_eco_shift,ECO_MODE=shift ECO_IN=6_2_eco_func ECO_OUT=6_3_eco_shift $(OPENROAD) -exit -no_init flow/eco.tcl)
+	$(call run_stage,6_finish,FINISH_IN=6_3_eco_shift $(OPENROAD) -exit -no_init flow/finish.tcl)
+	$(call run_stage,6_extract_final,STAGE=6_final $(OPENROAD) -exit -no_init flow/extract.tcl)
+	@grep -h "^eco:\|worst slack" $(BUILD)/logs/6_eco_func.log $(BUILD)/logs/6_eco_shift.log
 
 # The routed layout's netlist, DEF and parasitics come with its database
 $(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.odb ;

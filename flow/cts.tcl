@@ -324,6 +324,118 @@ foreach hook $hooks {
     [expr {$actual - [dict get $hook target]}]]
 }
 
+# Delay the early leaves of the clk_core and clk_fec trees
+# Skew is judged from the latest late arrival to the earliest early one, and the routed trees of the first full
+# pass spread about 18 ps wider than these estimates. So each leaf whose registers arrive more than $leaf_window
+# ps before the tree's latest sink gets BUFx2 delay buffers ahead of its leaf buffer, as many as keep its own latest
+# register at least 5 ps before the tree's latest, over two rounds: the first counts each at $pad_delay ps,
+# the second at what that leaf measured.
+set leaf_window 40.0
+proc tree_leaves {root} {
+  set leaves {}
+  set queue [list $root]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set registers {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[regexp {^(BUF|INV|ICG)} [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers $iterm
+      }
+    }
+    if {[llength $registers]} {
+      dict set leaves [$net getName] [list $net $registers]
+    }
+  }
+  return $leaves
+}
+proc pin_arrival {iterm} {
+  return [late_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+}
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc delay_leaf {driver count} {
+  lassign [$driver getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set input [$driver findITerm A]
+    set net [$input getNet]
+    set index [incr ::pad_count]
+    set pad [odb::dbInst_create $::block $::pad_master leaf_clock_pad_$index]
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    set padded [odb::dbNet_create $::block leaf_clock_pad_net_$index]
+    $padded setSigType CLOCK
+    $input disconnect
+    [$pad findITerm A] connect $net
+    [$pad findITerm Y] connect $padded
+    $input connect $padded
+  }
+}
+foreach {mux sram_clock} {u_core_clock_mux/u_mux wclk u_fec_clock_mux/u_mux rclk} {
+  set root [[[$block findInst $mux] findITerm Y] getNet]
+  set leaves [tree_leaves $root]
+  set steps {}
+  for {set round 1} {$round <= 2} {incr round} {
+    update_arrivals
+    set spans {}
+    set latest 0.0
+    dict for {name leaf} $leaves {
+      set arrivals [lmap iterm [lindex $leaf 1] {pin_arrival $iterm}]
+      dict set spans $name [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+      set latest [expr {max($latest, [tcl::mathfunc::max {*}$arrivals])}]
+    }
+    foreach hook $hooks {
+      if {[[[dict get $hook iterm] getMTerm] getName] eq $sram_clock} {
+        set latest [expr {max($latest, [late_arrival [get_pins [hook_label $hook]]])}]
+      }
+    }
+    set padded 0
+    set added 0
+    dict for {name span} $spans {
+      lassign $span first last
+      set driver [leaf_driver [lindex [dict get $leaves $name] 0]]
+      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] || $first >= $latest - $leaf_window} {
+        continue
+      }
+      set step $pad_delay
+      if {[dict exists $steps $name]} {
+        lassign [dict get $steps $name] before pads
+        set step [expr {max(($first - $before) / $pads, 3.0)}]
+      }
+      set count [expr {min(int(ceil(($latest - $leaf_window - $first) / $step)), int(floor(($latest - 5.0 - $last) / $step)))}]
+      if {$count <= 0} {
+        continue
+      }
+      delay_leaf $driver $count
+      dict set steps $name [list $first $count]
+      incr padded
+      incr added $count
+    }
+    puts [format "cts: %s round %d, latest sink %.1f ps, %d leaves delayed by %d buffers" $mux $round $latest $padded $added]
+  }
+}
+
 # Legalise the tree buffers inside the regions
 join_regions
 detailed_placement
@@ -396,12 +508,15 @@ if {$delay < $shift_target - 6.0} {
   }
 }
 set shift_delay $delay
+puts [format "cts: shift pclk branch delayed %.1f ps by %d buffers, against %.1f ps between the clk_core and pclk means at SS" \
+  $shift_delay $added $shift_target]
+
+# Join the supply before marking them dont_touch, since global_connect passes over dont_touch cells
+join_regions
 foreach buffer $delay_buffers {
   $buffer setDoNotTouch 1
 }
-puts [format "cts: shift pclk branch delayed %.1f ps by %d buffers, against %.1f ps between the clk_core and pclk means at SS" \
-  $shift_delay $added $shift_target]
-join_regions
 detailed_placement
+check_supplies
 
 write_db $build/6_1_tree.odb

@@ -19,7 +19,7 @@ report_worst_slack -min -digits 1
 
 # Repair setup at SS, then hold at FF with a margin
 repair_timing -setup -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 join_regions
 detailed_placement
 check_placement
@@ -37,4 +37,5 @@ foreach clock {clk_core clk_fec pclk} {
 }
 report_clock_skew -digits 1
 
+check_supplies
 write_db $build/6_2_repair.odb

@@ -102,6 +102,38 @@ set band_bottom [expr {$core_bottom + floor(($core_top - $core_bottom - $band_de
 set row_width [expr {4 * $sram_width + 2 * $channel_width}]
 set columns_left [expr {floor(($core_right - $halo - $row_width) / $site_width) * $site_width}]
 set row_gap [expr {floor(($band_bottom - $core_bottom - 2 * $sram_height) / 2 / $row_height) * $row_height}]
+
+# Move an SRAM by less than a track so that its signal pins' centres lie on M4 tracks (y) and M5 tracks (x)
+# The pins are 24 nm squares at the macro's edge. Off the tracks, every wire into them needs a jog, and the
+# first full route left thousands of rectangle-only and end-of-line markers on M4 and M5 at the pin edges.
+proc track_pattern {layer direction} {
+  set grid [$::block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  if {$direction eq "x"} {
+    return [list [$grid getGridPatternX 0]]
+  }
+  return [list [$grid getGridPatternY 0]]
+}
+proc nearest_track {value layer direction rounding} {
+  lassign {*}[track_pattern $layer $direction] origin count step
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set value [expr {round($value * $dbu)}]
+  set index [tcl::mathfunc::$rounding [expr {double($value - $origin) / $step}]]
+  return [expr {double($origin + $index * $step) / $dbu}]
+}
+proc on_track {sram orientation x y} {
+  set master [$sram getMaster]
+  set box [lindex [[lindex [[$master findMTerm {rdata_out[0]}] getMPins] 0] getGeometry] 0]
+  set pin_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set pin_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {$orientation eq "MY"} {
+    set pin_x [expr {[ord::dbu_to_microns [$master getWidth]] - $pin_x}]
+  }
+  # Move each column towards its pins' side only, so that back-to-back pairs never overlap
+  set rounding [expr {$orientation eq "MY" ? "ceil" : "floor"}]
+  set x [expr {[nearest_track [expr {$x + $pin_x}] M5 x $rounding] - $pin_x}]
+  set y [expr {[nearest_track [expr {$y + $pin_y}] M4 y round] - $pin_y}]
+  return [list $x $y]
+}
 foreach sram $srams {
   regexp {\[(\d+)\\?\]} [$sram getName] -> queue
   set column [expr {$queue / 2}]
@@ -109,6 +141,7 @@ foreach sram $srams {
   set x [expr {$columns_left + ($column / 2) * (2 * $sram_width + $channel_width) + ($column % 2) * ($sram_width + $channel_width)}]
   set y [expr {$band_bottom - ($row + 1) * $sram_height - $row * $row_gap}]
   set orientation [expr {$column % 2 ? "R0" : "MY"}]
+  lassign [on_track $sram $orientation $x $y] x y
   place_macro -macro_name [$sram getName] -location [list $x $y] -orientation $orientation -exact
 }
 

@@ -4,7 +4,7 @@ open_stage 4_gplace
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout, then legalise
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 join_regions
 detailed_placement
 
@@ -15,4 +15,5 @@ join_regions
 detailed_placement
 check_placement
 
+check_supplies
 write_db $build/5_place.odb

@@ -97,4 +97,5 @@ foreach net {VDD VSS} {
   puts "power_grid: sources.$net = \[[join $points {, }]\]"
 }
 
+check_supplies
 write_db $build/3_pdn.odb

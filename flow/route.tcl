@@ -1,10 +1,15 @@
 # Routing and finishing
-source flow/setup.tcl
-
-# Read the constraints with ideal clocks, which is quick and enough to mark the clock nets for the router
-open_stage 6_cts
+source flow/corners.tcl
+read_db $build/6_cts.odb
+apply_settings
 set block [ord::get_db_block]
 set reports $build/reports
+
+# Read the constraints with the tree built, so that port budgets follow its arrivals
+# scan_en is left free, as in the repair after the tree, so that the chain links keep their hold repair.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+unset_case_analysis [get_ports scan_en]
 
 # Route globally on M2 to M7, leaving M8 and M9 to the supply mesh
 # Extra rounds against overflow are capped at 5, because on this floorplan 26 rounds ran for 40 minutes
@@ -12,7 +17,39 @@ set reports $build/reports
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 5 -allow_congestion -verbose \
   -congestion_report_file $reports/congestion.rpt
+estimate_parasitics -global_routing
+puts "route: before repair on global routes"
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair slew and capacitance, then setup at SS and hold at FF, on the global routes' parasitics
+# The margins cover what the routed and extracted layout lost against global routes on the first full pass.
+repair_design -slew_margin 10 -cap_margin 10
+join_regions
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 4
+join_regions
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+check_placement
+estimate_parasitics -global_routing
+puts "route: after repair on global routes"
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+foreach clock {clk_core clk_fec pclk} {
+  foreach delay {max min} {
+    report_checks -path_delay $delay -path_group $clock -format end -group_path_count 1
+  }
+}
 write_guides $build/route.guide
+check_supplies
 write_db $build/6_1_global_route.odb
 
 # Count congested tiles by placement region
@@ -70,4 +107,5 @@ if {[file exists $reports/route_drc.rpt]} {
   set markers [llength [regexp -all -inline {violation type:} [exec cat $reports/route_drc.rpt]]]
 }
 puts "route: $markers DRC markers left by the router"
+check_supplies
 write_db $build/6_1_route.odb

@@ -161,6 +161,47 @@ foreach iterm [$tie_net getITerms] {
 odb::dbInst_destroy [$block findInst scan_in_low_tie]
 odb::dbNet_destroy $tie_net
 
+# Give every signal port a buffer of its own
+# A port that meets logic directly leaves its load to the neighbour, so each one gets a BUFx2 beside its pin.
+# Inputs that already drive only buffers keep them, and the clock ports lead into the clock muxes.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set core [$block getCoreArea]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$net getSigType] in {POWER GROUND} || $name in {clk_core clk_fec pclk scan_clk}} {
+    continue
+  }
+  set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {[$bterm getIoType] eq "INPUT" && [llength $cells] > 0 && [lsearch -not -regexp $cells {^BUFx}] < 0} {
+    continue
+  }
+  set label [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$label]
+  set port_net [odb::dbNet_create $block port_$label]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $port_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  } else {
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
+  set pin [$bterm getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - 1000, ([$pin xMin] + [$pin xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - 1000, ([$pin yMin] + [$pin yMax]) / 2))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+puts "scan: $buffered ports buffered"
+
 # Buffer scan_en and the chain links
 # The functional constraints hold scan_en at 0, and a net under case analysis is never repaired, so the
 # case is lifted here to give its thousands of loads a buffer tree.
@@ -172,4 +213,5 @@ join_regions
 detailed_placement
 check_placement
 
+check_supplies
 write_db $build/5_scan.odb

@@ -88,3 +88,19 @@ proc join_regions {} {
   global_connect
   puts "regions: $joined added cells joined a region"
 }
+
+# Stop the stage if any cell has a supply pin on no net
+proc check_supplies {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if {[llength $open] > 0} {
+    error "supplies: [llength $open] supply pins on no net, first [lrange $open 0 4]"
+  }
+  puts "supplies: every supply pin is on a net"
+}

@@ -16,7 +16,7 @@ puts "shift: before repair"
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 join_regions
 detailed_placement
 check_placement
@@ -26,4 +26,5 @@ report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 report_checks -path_delay min -format end -group_path_count 5
 
+check_supplies
 write_db $build/6_cts.odb
