@@ -87,7 +87,8 @@
       "+test=config",
       "+test=rejoin",
       "+test=errors",
-      "+test=correlator"
+      "+test=correlator",
+      "+test=counters"
     ]
   },
   "spec": "doc/specification.rst",

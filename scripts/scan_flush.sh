@@ -22,7 +22,8 @@ done
 echo "scan_flush: $(iverilog -V 2>&1 | head -1)"
 
 # Check the inputs
-for file in "$netlist" "$chains" sim/fakeregfile_128x64.sv scripts/xcheck_monitor_pkg.sv scripts/scan_flush_tb.sv; do
+for file in "$netlist" "$chains" sim/fakeregfile_128x64.sv scripts/xcheck_monitor_pkg.sv scripts/scan_flush_tb.sv \
+    scripts/cell_models.sh; do
   [ -f "$file" ] || fail "$file not found"
 done
 grep -q "^module deframer\b" "$netlist" || fail "$netlist has no module deframer"
@@ -64,50 +65,7 @@ echo "scan_flush: $flops scan flops in the netlist and the report"
 } > "$sources/sim/fakeregfile_128x64.sv"
 
 # Write the cell models from the kit
-kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-models=$(ls "$kit"/asap7sc7p5t_*_RVT_TT_*.v 2> /dev/null)
-[ -n "$models" ] || fail "no cell models in $kit"
-[ -f "$kit/empty.v" ] || fail "$kit/empty.v not found"
-
-# Write the primitives once
-awk '/^primitive/ {keep = !($2 in seen); seen[$2] = 1} keep {print} /^endprimitive/ {keep = 0}' $models \
-  > "$sources/cells/primitives.v"
-
-# Rename the RVT cells for each flavour that the netlist uses
-# The cells have no delays, and a flop behind a lane clock gate or a clock buffer sees its edge a few delta
-# cycles after its neighbour on the free clock. A 10 ps clock-to-output delay on every flop keeps a link from
-# passing two bits in one edge. The timing sections are dropped and the delayed pins tied to the real ones,
-# because Icarus runs no timing checks and their condition gates only cost time.
-for flavour in $(grep -oE "_ASAP7_75t_(L|R|SL) " "$netlist_copy" | sort -u | sed 's/_ASAP7_75t_//'); do
-  sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" $models "$kit/empty.v" | awk '
-    /^primitive/ {skip = 1}
-    skip {if (/^endprimitive/) skip = 0; next}
-    /^[ \t]*\/\/ Timing/ {timing = 1}
-    timing {if (/endspecify/) timing = 0; next}
-    {gsub(/delayed_/, "")}
-    /^module/ {inside = 1; count = 0; sequential = 0}
-    !inside {print; next}
-    /altos_dff/ {sequential = 1}
-    {lines[++count] = $0}
-    /^endmodule/ {
-      for (i = 1; i <= count; i++) {
-        if (sequential) sub(/^[ \t]*buf \(/, "\tbuf #(0.01) (", lines[i])
-        print lines[i]
-      }
-      inside = 0
-    }
-  ' > "$sources/cells/cells_$flavour.v"
-done
-
-# Every cell of the netlist needs a model
-missing=0
-for cell in $(grep -oE "^ *[A-Za-z0-9]+_ASAP7_75t_(L|R|SL) " "$netlist_copy" | sort -u); do
-  if ! grep -q "^module $cell\b" "$sources"/cells/cells_*.v; then
-    echo "scan_flush: no model for $cell"
-    missing=1
-  fi
-done
-[ $missing -eq 0 ] || fail "cells without a model"
+scripts/cell_models.sh "$netlist_copy" "$sources/cells" || fail "no cell models for $netlist"
 
 # Let a bad case damage the copy
 if [ -n "${CASE:-}" ]; then

@@ -43,7 +43,7 @@ for file in $rtl; do
 done
 if [ -n "$netlist" ]; then
   [ -f "$netlist" ] || fail "$netlist not found"
-  grep -q "^module deframer(" "$netlist" || fail "$netlist has no module deframer"
+  grep -q "^module deframer\b" "$netlist" || fail "$netlist has no module deframer"
   cp "$netlist" "$sources/netlist.v"
   files+=("$sources/netlist.v")
 fi
@@ -65,45 +65,8 @@ if [ -z "$netlist" ]; then
     files+=("sim/$cell.sv")
   done
 else
-  kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-  models=$(ls "$kit"/asap7sc7p5t_*_RVT_TT_*.v 2> /dev/null)
-  [ -n "$models" ] || fail "no cell models in $kit"
-
-  # Write the primitives once
-  awk '/^primitive/ {keep = !($2 in seen); seen[$2] = 1} keep {print} /^endprimitive/ {keep = 0}' $models \
-    > "$sources/cells/primitives.v"
-
-  # Rename the RVT cells for each flavour that the netlist uses
-  # The cells have no delays, so a flop behind a clock gate would see data launched at the same edge by a flop
-  # on the free clock. A 10 ps clock-to-output delay on every flop keeps such a race out of the check.
-  for flavour in $(grep -oE "_ASAP7_75t_(L|R|SL) " "$netlist" | sort -u | sed 's/_ASAP7_75t_//'); do
-    sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" $models | awk '
-      /^primitive/ {skip = 1}
-      skip {if (/^endprimitive/) skip = 0; next}
-      /^module/ {inside = 1; count = 0; sequential = 0}
-      !inside {print; next}
-      /altos_dff/ {sequential = 1}
-      {lines[++count] = $0}
-      /^endmodule/ {
-        for (i = 1; i <= count; i++) {
-          if (sequential) sub(/^[ \t]*buf \(/, "\tbuf #(0.01) (", lines[i])
-          print lines[i]
-        }
-        inside = 0
-      }
-    ' > "$sources/cells/cells_$flavour.v"
-  done
+  scripts/cell_models.sh "$sources/netlist.v" "$sources/cells" || fail "no cell models for $netlist"
   files+=("$sources"/cells/*.v)
-
-  # Every cell of the netlist needs a model
-  missing=0
-  for cell in $(grep -oE "^ *[A-Za-z0-9]+_ASAP7_75t_(L|R|SL) " "$netlist" | sort -u); do
-    if ! grep -q "^module $cell " "$sources"/cells/cells_*.v; then
-      echo "xcheck $label: no model for $cell"
-      missing=1
-    fi
-  done
-  [ $missing -eq 0 ] || fail "cells without a model"
 fi
 
 # Let a bad case damage the copies

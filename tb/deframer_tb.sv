@@ -2672,6 +2672,46 @@ module deframer_tb;
     check_word_count();
   endtask
 
+
+  // Lane 5 finds an error at every pilot until its block and pilot error counters pass 2^17, so that each carries
+  // into its upper half twice. That takes about 2,100 frames (0.95 ms), and every queue is mapped to the disabled
+  // lane 0 meanwhile to keep the run short. Saturation at all ones needs 2^32 pilots and is out of reach here.
+  task automatic test_counters();
+    int offsets [LANES] = '{0, 0, 0, 0, 0, 0, 0, 0};
+    int target;
+    int counted;
+    int reported;
+    logic [31:0] value;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_silent[lane] = lane != 5;
+    end
+    builder.pilot_errors[5] = BLOCKS;
+    start_up(offsets);
+    set_queue_map(24'd0, "queues on lane 0");
+    set_lane_enable(8'h20, "lane 5 alone");
+    wait_locked(8'h20, 2500.0, "lane 5 alone");
+
+    // count past the second carry into the upper halves
+    target = 2 * 65536 + 2 * BLOCKS;
+    reported = 0;
+    do begin
+      wait_ns(20000.0);
+      counted = model.lanes[5].pilot_error_events.size();
+      if (counted / 16384 != reported) begin
+        reported = counted / 16384;
+        note($sformatf("lane 5 has counted %0d pilot errors", counted));
+      end
+    end while (counted < target);
+
+    wait_frame_index(5, 600);
+    check_lane_status(5);
+    check_lane_counters(5);
+    apb_read(BLOCK_COUNT + 12'(16 * 5), value);
+    note($sformatf("BLOCK_COUNT[5] reads %h", value));
+    apb_read(PILOT_ERROR_COUNT + 12'(16 * 5), value);
+    note($sformatf("PILOT_ERROR_COUNT[5] reads %h", value));
+  endtask
+
   // run
 
   initial begin
@@ -2731,7 +2771,7 @@ module deframer_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
-    watchdog = 60000.0;
+    watchdog = test_name == "counters" ? 1.2e6 : 60000.0;
     void'($value$plusargs("watchdog_ns=%f", watchdog));
     fork
       begin
@@ -2753,6 +2793,7 @@ module deframer_tb;
       "rejoin": test_rejoin();
       "errors": test_errors();
       "correlator": test_correlator();
+      "counters": test_counters();
       default: $fatal(1, "unknown test %s", test_name);
     endcase
 
