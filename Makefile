@@ -225,3 +225,4 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/reports/routed.png
 
 # The project's own checks
 include scripts/checks.mk
+include flow/views.mk

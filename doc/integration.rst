@@ -1,0 +1,341 @@
+=====================
+Deframer integration
+=====================
+
+The deframer is one hard block, ``deframer``, of 178.416 x 107.460 um in ASAP7. It has one supply (VDD and VSS on
+M9), three functional clocks and a scan clock, 778 data pins on its north edge and the rest on its south edge. Its
+signals use M1 to M7, and M8 and M9 carry its power mesh. The ports and their behaviour are specified in *Deframer
+interface*, and the design in *Receive deframer specification*.
+
+The block is not signed off yet. The figures below that depend on the layout come from the routed layout of the first
+full pass (the build of commit ``e721602``, whose record is *First full pass on the frozen outline*), which misses
+setup and hold and left routing markers. Each such table names that run in its caption and must be updated from the
+final run: ``make views`` and ``make clock-tree`` on the final database give them again.
+
+Clocks
+======
+
+``clk_core`` and ``clk_fec`` are system-synchronous with the neighbours that abut the block: carrier recovery drives
+``rx_valid`` and ``rx_data`` on ``clk_core``, and the FEC decoder takes ``fec_valid``, ``fec_sof`` and ``fec_data`` on
+``clk_fec``. The port budgets (*Deframer interface*, section Pin timing) count from the mean clock arrival at the
+block's registers. Your clock tree must therefore bring each clock to the neighbour's port registers at the block's
+mean insertion delay, within the skew that your own tree keeps.
+
+.. list-table:: Clock insertion at the block pins, earliest register / mean / latest register, in ps, first full pass
+   (to be updated from the final run)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``
+     - 195.1 / 212.8 / 250.6
+     - 149.1 / 163.5 / 198.0
+     - 124.6 / 137.6 / 170.5
+   * - ``clk_fec``
+     - 144.5 / 164.5 / 222.0
+     - 115.5 / 132.1 / 183.6
+     - 100.5 / 115.5 / 163.5
+   * - ``pclk``
+     - 92.7 / 101.0 / 108.5
+     - 71.8 / 78.8 / 85.0
+     - 60.7 / 67.2 / 72.6
+   * - ``scan_clk`` (shift)
+     - 144.0 / 205.7 / 255.8
+     - 115.1 / 160.4 / 203.2
+     - 100.0 / 136.4 / 175.4
+
+The earliest and latest figures are the clock-tree paths of the timing models, without derates, for a rising edge with
+no driver on the clock pin. The mean is that of every register of the clock, midway between its early and late arrival
+under the 5% derates, as the hand-off constraints measure it. In shift, ``scan_clk`` reaches all three trees through
+the clock multiplexers, and the ``pclk`` branch is delayed to meet the other two.
+
+Skew is measured by the project's clock-tree check (``make clock-tree``) at every sink, SRAM clock pins included,
+with the 5% derates and a ``BUFx4_ASAP7_75t_L`` driving each clock pin. The limit is 80 ps on ``clk_core`` and
+``clk_fec``.
+
+.. list-table:: Clock skew and latest insertion, in ps, first full pass with its extracted parasitics (to be updated
+   from the final run)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``
+     - skew 79.3, insertion 275.7
+     - skew 67.1, insertion 216.1
+     - skew 61.1, insertion 184.6
+   * - ``clk_fec``
+     - skew 97.9, insertion 254.0
+     - skew 84.3, insertion 205.1
+     - skew 77.1, insertion 179.8
+   * - ``pclk``
+     - skew 27.0, insertion 124.0
+     - skew 21.8, insertion 95.8
+     - skew 19.1, insertion 80.8
+
+``clk_fec`` is over its skew limit at SS and TT in this run, between the merger's ``fec_data[23]`` register and the FEC
+bridge's ``read_data[7]`` register.
+
+Port budgets
+============
+
+The hand-off constraints give each budget as a plain delay from the clock edge at the clock pin. The arrival at the
+reference register of the project constraints is added to each input delay and taken from each output delay, the late
+arrival for ``-max`` and the early one for ``-min``. Each file lists the arrivals that it used. Timed with the hand-off
+constraints, the worst setup and hold slacks of the data and APB ports equal those of the project constraints without
+their driving cells. This was compared in ``func`` at SS on the first full pass, once on the database and once in
+OpenSTA from the hand-off netlist, parasitics and constraints alone.
+
+.. list-table:: Data port budgets as written in the hand-off constraints, in ps, first full pass (to be updated from
+   the final run)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Delay
+     - SS
+     - TT
+     - FF
+   * - ``rx_*`` input, ``-max`` (360 ps budget)
+     - 589.4
+     - 536.7
+     - 508.6
+   * - ``rx_*`` input, ``-min`` (0 ps budget)
+     - 196.2
+     - 150.2
+     - 126.7
+   * - ``fec_*`` output, ``-max`` (410 ps budget)
+     - 231.4
+     - 267.2
+     - 285.4
+   * - ``fec_*`` output, ``-min`` (0 ps budget)
+     - -150.4
+     - -121.3
+     - -106.3
+
+The hand-off constraints carry no driving cell. The project constraints drive every input with a
+``BUFx4_ASAP7_75t_L`` and load every output with 4 fF, and you must time your own drivers at the top level.
+
+Resets
+======
+
+Each domain has its own active-low reset pin, asynchronous to every clock. The block synchronises each pin to its
+domain's clock, so the clock must run while the pin is low. Hold each pin low for at least its minimum length, alone or
+together with the others, from any state. *Receive deframer specification*, section Minimum reset lengths, derives
+these lengths, and *Deframer interface*, section Resets at the ports, gives what you see at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 54
+
+   * - Pin
+     - Domain
+     - Minimum length
+     - Effect
+   * - ``rst_core_n``
+     - ``clk_core``
+     - 64 ``clk_core`` cycles
+     - Clears the lanes, counters and frame reference, and puts every lane in HUNT with the reset configuration (all
+       lanes disabled) until the register file sends the configuration again. All queues stop, and output stops until
+       the lanes lock and the merger aligns again. The ``clk_fec`` counters are kept.
+   * - ``rst_fec_n``
+     - ``clk_fec``
+     - 64 ``clk_fec`` cycles
+     - Sends the merger to IDLE and clears the output register and the ``clk_fec`` counters and sticky bits. The
+       queues restart at their next multiframe start, and output resumes with ``fec_sof``. The lanes keep their lock.
+   * - ``presetn``
+     - ``pclk``
+     - 8 ``pclk`` cycles
+     - Returns the register file to its reset values and abandons any transfer. Both configurations are sent again, so
+       every lane stays disabled until you write ``LANE_ENABLE``. The other domains' counters are kept.
+
+The timing models show setup checks on the three reset pins. They stand for the block's bound on the wire to its
+synchronisers, not for a synchronous input. Constrain the paths to the reset pins as asynchronous at the top level, as
+the block does inside: a ``set_max_delay -ignore_clock_latency`` bound and ``set_false_path -hold``.
+
+Power
+=====
+
+The block's supply pins are straps on M9 that run from y = 1.071 um to 106.389 um: 14 VDD straps and 13 VSS straps,
+each 4 um wide, 12.5 um apart on each net and alternating. *Deframer pin order* lists them. You connect them from
+the chip's bumps. The power analysis assumes a bump over the block in the middle of each 25 x 50 um cell counted from
+the die's lower-left corner, VDD and VSS in turn, and feeds the M9 straps at these points (the sign-off configuration,
+``[power]`` sources):
+
+.. list-table:: Assumed feed points on M9, in um from the die's lower-left corner
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Net
+     - Points (x, y)
+   * - VDD
+     - (34.375, 26.080), (84.375, 26.080), (134.375, 26.080), (9.375, 74.080), (59.375, 74.080), (109.375, 74.080),
+       (159.375, 74.080)
+   * - VSS
+     - (15.625, 23.080), (65.625, 23.080), (115.625, 23.080), (165.625, 23.080), (40.625, 77.080), (90.625, 77.080),
+       (140.625, 77.080)
+
+Replace them with the chip's real bump map. The limit is a static drop of 3% per rail (18.9 mV at 0.63 V) inside the
+block, with each SRAM at 3 mW. The drop of your grid between the bumps and these straps adds to it, so the two levels
+must share the chip's budget.
+
+.. list-table:: Static IR drop per rail, first full pass (to be updated from the final run)
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Rail
+     - Routed layout
+     - Estimate
+   * - VDD
+     - not measured
+     - 1.87% on the placed design of an earlier floorplan, at TT with each SRAM at 3 mW
+   * - VSS
+     - not measured
+     - 1.61% on the same placed design
+
+The sign-off drop analysis could not run on the first full pass, because eight buffers of the shift clock were left
+without a supply connection. The routed drop is therefore still open.
+
+Pins
+====
+
+The pins lie on M5 at the die edge. The 392 ``rx`` pins fill the west half of the north edge in the carrier-recovery
+block's order, and the 386 ``fec`` pins the east half in the FEC decoder's lane order. APB, clocks, resets and scan are
+on the south edge. *Deframer pin order* gives every pin with its edge, layer and position, in order along each edge. It
+is generated from the final database (``make pin-order``) and is now that of the first full pass.
+
+Scan
+====
+
+The block has full scan in eight chains, each inside one clock domain, stitched after placement in the order in which
+the flops are placed. Every scan flop (``SDFHx*``) has only a QN output, so the data inverts at each flop, and a chain
+of odd length returns its input inverted.
+
+.. list-table:: Scan chains, first full pass (to be updated from the final run)
+   :header-rows: 1
+   :widths: 10 16 14 20 20 20
+
+   * - Chain
+     - Domain
+     - Flops
+     - Input
+     - Output
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - ``clk_core``
+     - 1,361
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - inverted
+   * - 1
+     - ``clk_core``
+     - 1,362
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - not inverted
+   * - 2
+     - ``clk_core``
+     - 1,362
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - not inverted
+   * - 3
+     - ``clk_core``
+     - 1,362
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - not inverted
+   * - 4
+     - ``clk_core``
+     - 1,362
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - not inverted
+   * - 5
+     - ``clk_fec``
+     - 786
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - not inverted
+   * - 6
+     - ``clk_fec``
+     - 787
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - inverted
+   * - 7
+     - ``pclk``
+     - 514
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - not inverted
+
+The flops of each chain, in order from its input, are listed in the scan report of the build
+(``reports/scan_chains.txt``).
+
+To shift:
+
+#. Hold ``scan_mode`` high, so that ``scan_clk`` drives all three trees, and ``scan_en`` high, so that every scan flop
+   takes its scan input and every lane clock gate is open.
+#. Drive ``scan_in`` and pulse ``scan_clk`` at up to 100 MHz. Every port in shift has half the ``scan_clk`` period as
+   its budget, from the mean clock arrival in the table above.
+#. The bit driven before edge k appears on ``scan_out`` after edge k + L - 1 for a chain of L flops, inverted when L is
+   odd. 1,362 edges load or unload the longest chain.
+#. Return ``scan_en`` and ``scan_mode`` low, and reset all three domains before function.
+
+Only shift is timed. A capture cycle (``scan_mode`` high, ``scan_en`` low) has no constraints of its own in the project.
+
+Hand-off views
+==============
+
+``make views`` writes the views into ``build/deframer/views/`` from the final database, its GDS and its parasitics.
+``FINAL_ODB``, ``FINAL_GDS`` and ``FINAL_SPEF`` name other inputs, ``VIEWS_DIR`` another folder, and ``THREADS`` the
+threads of each OpenROAD session (4 unless you set it). Each timing model and each set of constraints is written in an
+OpenROAD session of its own for one mode and one corner, because with several corners loaded a fast model gets the
+slow corner's clock-to-output delay. Run it with ``-j 3`` to write three at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Content
+   * - ``deframer.gds``
+     - The final layout. The SRAM cells are empty, because the kit ships no layout for ``fakeregfile_128x64``.
+   * - ``deframer.lef``
+     - The abstract: every signal pin with its layer and shape, VDD and VSS with their M9 straps, and an obstruction over
+       the whole core on every layer that the block uses (M1 to M9).
+   * - ``deframer.v``, ``deframer_pg.v``
+     - The final netlist, without and with the supply ports. Fill and tap cells are left out.
+   * - ``deframer.spef``
+     - The parasitics. One extraction serves SS, TT and FF, because the kit has one set of extraction rules.
+   * - ``deframer_MODE_CORNER.lib``
+     - Timing models for ``func`` and ``shift`` at ``ss``, ``tt`` and ``ff``, with VDD and VSS as supply pins.
+   * - ``deframer_MODE_CORNER.sdc``
+     - The hand-off constraints of the same mode and corner, in plain SDC with the port budgets resolved.
+   * - ``deframer_pins.csv``
+     - The pin order of *Deframer pin order*, as CSV.
+   * - ``hold_buffers.txt``
+     - Hold buffers by cause (shift, SRAM pins, crossings, functional), with the cell mix and utilisation.
+
+The timing models hold no derates, because ``write_timing_model`` sets them aside, so you apply your own on-chip
+variation at the top level. Their setup and hold checks are single values, and their clock-to-output delays follow the
+load. The hand-off constraints keep the project's clocks, uncertainties, case analysis, derates, loads and exceptions,
+with every exception written out on the pins that it names.
+
+``make check-views`` holds the views to each other and to the RTL. Every port of ``deframer`` in the RTL must appear in
+the abstract, in each timing model and in both netlists with the same direction and width, the supplies must be supply
+pins, and each constraint file must stand alone. ``make test-check-views`` shows that it refuses an abstract with a pin
+removed and a timing model with an output turned into an input.
+
+Estimates
+=========
+
+The SRAM (``fakeregfile_128x64``) has one typical view, which serves at every corner with a 10% derate. The block's own
+setup and hold on the paths to and from its SRAMs, the SRAM clock pins' part of the skew, and the SRAMs' share of the
+power and the IR drop (3 mW each) rest on that view and are estimates. The port arcs of the timing models start or
+end at flops, and none passes through an SRAM.

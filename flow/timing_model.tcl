@@ -1,0 +1,58 @@
+# Timing model of the block
+# One session per mode and corner, since with several corners loaded a fast model gets the slow corner's
+# clock-to-output. DATABASE names the final database, SPEF its parasitics, SDC the hand-off constraints of MODE
+# at CORNER, and OUTPUT the Liberty file to write.
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set started [clock seconds]
+proc progress {message} {
+  puts [format "timing_model: %4d s  %s" [expr {[clock seconds] - $::started}] $message]
+}
+
+# Read the corner's twin of every Liberty file that the setup names at SS
+rename read_liberty read_liberty_file
+proc read_liberty {file} {
+  read_liberty_file [string map [list _SS_ _${::corner}_] $file]
+}
+source flow/setup.tcl
+rename read_liberty {}
+rename read_liberty_file read_liberty
+progress "read Liberty at $corner"
+
+read_db $::env(DATABASE)
+read_spef $::env(SPEF)
+read_sdc $::env(SDC)
+progress "read $::env(DATABASE), $::env(SPEF) and $::env(SDC)"
+
+# Let scan_clk through the lane clock gates in shift
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which would leave the gated lanes out of
+# the model. The case moves from the port to the scan flops' own SE pins, as in the flow's timing reports.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
+}
+
+set output $::env(OUTPUT)
+write_timing_model -library_name deframer_${mode}_[string tolower $corner] -cell_name deframer $output
+progress "wrote the model"
+
+# Declare the supply ports as supply pins
+# write_timing_model gives VDD and VSS as plain inputs, which the top level would take for signals.
+set stream [open $output]
+set text [read $stream]
+close $stream
+if {![regexp {nom_voltage\s*:\s*([0-9.]+)\s*;} $text -> voltage]} {
+  error "timing_model: $output has no nom_voltage"
+}
+foreach {net type} {VDD primary_power VSS primary_ground} {
+  set replacement "pg_pin(\"$net\") \{\n      voltage_name : $net;\n      pg_type : $type;\n    \}"
+  set pattern [string map [list NET $net] {pin\("NET"\) \{[^\}]*\}}]
+  if {![regsub $pattern $text $replacement text]} {
+    error "timing_model: $output has no pin $net"
+  }
+}
+regsub {nom_voltage\s*:\s*[0-9.]+\s*;} $text "&\n  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);" text
+set stream [open $output w]
+puts -nonewline $stream $text
+close $stream
+progress "wrote $output with VDD at $voltage V"
