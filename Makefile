@@ -137,6 +137,7 @@ ci:
 INPUTS_SCAN := $(SETUP) flow/scan_chains.tcl $(SDC_FUNC)
 INPUTS_CTS := $(SETUP) flow/corners.tcl flow/cts.tcl flow/cts_repair.tcl flow/shift_repair.tcl flow/timing.tcl scripts/clock_tree.tcl $(SDC_FUNC) $(SDC_SHIFT)
 INPUTS_ROUTE := $(SETUP) flow/corners.tcl flow/route.tcl $(SDC_FUNC)
+INPUTS_DETAIL := $(SETUP) flow/detail_route.tcl
 INPUTS_ECO := $(SETUP) flow/corners.tcl flow/extract.tcl flow/eco.tcl flow/finish.tcl $(SDC_FUNC) $(SDC_SHIFT)
 INPUTS_FINAL := $(SETUP) flow/timing.tcl flow/image_routed.tcl scripts/clock_tree.tcl $(SDC_FUNC) $(SDC_SHIFT)
 INPUTS_GDS := flow/gds.py
@@ -191,9 +192,13 @@ $(BUILD)/6_cts.odb: $(BUILD)/cts.stamp $(BUILD)/5_scan.odb
 	$(call timing_reports,6_cts,SS FF,)
 	$(call clock_tree_reports,6_cts,)
 
-$(BUILD)/6_1_route.odb: $(BUILD)/route.stamp $(BUILD)/6_cts.odb
+$(BUILD)/6_1_global_route.odb: $(BUILD)/route.stamp $(BUILD)/6_cts.odb
 	$(call run_stage,6_route,$(OPENROAD) -exit -no_init flow/route.tcl)
-	@grep "^route:\|Total wire length\|Total number of vias" $(BUILD)/logs/6_route.log
+	@grep "^route:\|worst slack" $(BUILD)/logs/6_route.log
+
+$(BUILD)/6_1_route.odb: $(BUILD)/detail.stamp $(BUILD)/6_1_global_route.odb
+	$(call run_stage,6_detail_route,$(OPENROAD) -exit -no_init flow/detail_route.tcl)
+	@grep "^route:\|Total wire length\|Total number of vias" $(BUILD)/logs/6_detail_route.log
 
 # Each ECO round repairs one mode on the parasitics extracted from the round before, then the rows are filled
 $(BUILD)/6_final.odb: $(BUILD)/eco.stamp $(BUILD)/6_1_route.odb

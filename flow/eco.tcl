@@ -12,8 +12,9 @@ set block [ord::get_db_block]
 set reports $build/reports
 
 # Read the constraints with the tree built, and the extracted wires at both corners
-# scan_en is left free, as before the route. In shift the case moves to the scan flops' SE pins, as in
-# flow/shift_repair.tcl.
+# scan_en keeps its case here, unlike before the route, so that no repair lands on the scan-enable nets: a hold
+# buffer there left an SE pin without an access point for the router (DRT-1231) in two trials. In shift the case
+# moves to the scan flops' SE pins, as in flow/shift_repair.tcl.
 set ::clock_tree_built 1
 if {$mode eq "shift"} {
   read_sdc $::env(SDC_SHIFT)
@@ -21,7 +22,6 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
 } else {
   read_sdc $::env(SDC_FUNC)
-  unset_case_analysis [get_ports scan_en]
 }
 read_spef -corner ss $build/$stage_in.spef
 read_spef -corner ff $build/$stage_in.spef
@@ -38,46 +38,54 @@ proc cell_places {} {
   }
   return $places
 }
-proc unchanged {places inst} {
-  set name [$inst getName]
-  return [expr {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getMaster] {*}[$inst getLocation]]}]
-}
 set places [cell_places]
 
-# Repair slew and setup at SS in func, then hold at FF in the mode, within margins that cover the step from
-# these parasitics to sign-off's
-# Setup is repaired by sizing and threshold-voltage swaps only: rebuffering on a routed database needs global
-# routes for the nets that it splits, which the stored guides don't give (RSZ-0074).
+# Repair setup at SS in func, then hold at FF in the mode, within margins that cover the step from these
+# parasitics to sign-off's
+# Setup is repaired by swaps within each cell's footprint only, so that no routed cell moves and no pin changes
+# shape, and hold by buffers. Rebuffering on a routed database needs global routes for the nets that it splits,
+# which the stored guides don't give (RSZ-0074).
 global_route -start_incremental
 if {$mode eq "func"} {
-  repair_design -slew_margin 5 -cap_margin 5
-  repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 \
-    -max_passes 5
+  repair_timing -setup -setup_margin 5 -match_cell_footprint -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -skip_pin_swap -repair_tns 100 -max_passes 5
 }
 repair_timing -hold -hold_margin 4 -max_buffer_percent 2
 
-# Legalise the new and changed cells only, leaving the rest where the router found them
+# Legalise the new and widened cells only, leaving every other routed cell where the router found it
+# They keep one site from their neighbours, so that no routed pin loses its access.
+proc kept {places inst} {
+  set name [$inst getName]
+  return [expr {[dict exists $places $name] && [[lindex [dict get $places $name] 0] getWidth] == [[$inst getMaster] getWidth]
+    && [lrange [dict get $places $name] 1 2] eq [$inst getLocation]}]
+}
 set moved {}
+set changed {}
 foreach inst [$block getInsts] {
-  if {[unchanged $places $inst]} {
+  if {[kept $places $inst]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend moved $inst
     }
+  } else {
+    lappend changed [$inst getName]
   }
 }
 join_regions
+if {[llength $changed]} {
+  set_placement_padding -instances [lmap name $changed {sta::find_instance $name}] -left 1 -right 1
+}
 detailed_placement
 foreach inst $moved {
   $inst setPlacementStatus PLACED
 }
 check_placement
 
-# Strip the wires of every net whose pins were added, resized or moved, then route them again
-# The detailed router keeps a routed net's old wires otherwise, which then end off its moved pins.
+# Strip the wires of every net of a new cell or of one whose footprint changed, then route them again
+# A swap within the footprint keeps the pins' shapes, so those nets keep their wires.
 set touched {}
 foreach inst [$block getInsts] {
-  if {[unchanged $places $inst]} {
+  if {[kept $places $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -94,6 +102,14 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
+
+# Keep the global routes of the touched nets only, so that the detailed router routes those and leaves the rest
+# Every net of a routed database keeps its guides, and with them the router started the whole layout again.
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && [llength [$net getGuides]] > 0} {
+    $net clearGuides
+  }
+}
 puts "eco: $mode repair touched [dict size $touched] nets"
 if {[dict size $touched] > 0} {
   detailed_route -output_drc $reports/eco_${mode}_drc.rpt -verbose 1

@@ -1,4 +1,4 @@
-# Routing and finishing
+# Global routing with repair
 source flow/corners.tcl
 read_db $build/6_cts.odb
 apply_settings
@@ -14,7 +14,9 @@ unset_case_analysis [get_ports scan_en]
 # Route globally on M2 to M7, leaving M8 and M9 to the supply mesh
 # Extra rounds against overflow are capped at 5, because on this floorplan 26 rounds ran for 40 minutes
 # without clearing it, and the router then repeats them for every clock net that it strips of its rule.
-set_global_routing_layer_adjustment M2-M7 0.25
+# The router's pin access comes first, so that global routes start from the access points that it will use.
+pin_access
+set_global_routing_layer_adjustment M2-M7 0.2
 global_route -congestion_iterations 5 -allow_congestion -verbose \
   -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
@@ -22,21 +24,21 @@ puts "route: before repair on global routes"
 report_tns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
 
 # Repair slew and capacitance, then setup at SS and hold at FF, on the global routes' parasitics
 # The margins cover what the routed and extracted layout lost against global routes on the first full pass.
 repair_design -slew_margin 10 -cap_margin 10
-join_regions
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 4
 join_regions
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+
+# Route globally again, from scratch
+# Incremental global routes of the repaired nets ran for over half an hour around the few overflowing tiles,
+# while a full global route takes minutes.
+global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/congestion_repaired.rpt
 check_placement
 estimate_parasitics -global_routing
 puts "route: after repair on global routes"
@@ -48,9 +50,6 @@ foreach clock {clk_core clk_fec pclk} {
     report_checks -path_delay $delay -path_group $clock -format end -group_path_count 1
   }
 }
-write_guides $build/route.guide
-check_supplies
-write_db $build/6_1_global_route.odb
 
 # Count congested tiles by placement region
 # Tiles outside every region are the SRAMs and their halos.
@@ -97,15 +96,6 @@ if {[string is integer -strict $antenna_nets] && $antenna_nets > 0} {
   repair_antennas -jumper_only
 }
 
-# Route in detail on the pinned thread count
-# ROUTE_ITERATIONS caps the router's passes where a run must end in time; markers then remain.
-set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
-detailed_route -output_drc $reports/route_drc.rpt \
-  -droute_end_iter $iterations -verbose 1
-set markers 0
-if {[file exists $reports/route_drc.rpt]} {
-  set markers [llength [regexp -all -inline {violation type:} [exec cat $reports/route_drc.rpt]]]
-}
-puts "route: $markers DRC markers left by the router"
+write_guides $build/route.guide
 check_supplies
-write_db $build/6_1_route.odb
+write_db $build/6_1_global_route.odb
