@@ -48,3 +48,101 @@ Ports
 
 ``flow/scan_chains.tcl`` gives every signal port that meets logic a BUFx2 of its own (872 ports; the four clock ports
 lead into the clock multiplexers and are left as they are).
+
+Clock trees
+===========
+
+``flow/cts.tcl`` now also delays early leaves: each leaf buffer whose registers arrive more than 40 ps before the
+tree's latest sink gets BUFx2 cells ahead of it, over two measured rounds. In this pass the ``clk_fec`` round took its
+latest sink from the SRAM write clocks by mistake (252.7 ps against the ``clk_fec`` registers' own), so it padded 20
+leaves only up to 212.7 ps; the script now takes each tree's own SRAM clock pins. ``clk_core`` needed none.
+``scripts/clock_tree.tcl`` on the repaired tree (estimated wires, func):
+
+==========  ======================  ======================
+Clock       SS insertion / skew     FF insertion / skew
+==========  ======================  ======================
+clk_core    280.2 / 72.9 ps         183.0 / 51.4 ps
+clk_fec     253.0 / 71.3 ps         177.9 / 56.0 ps
+==========  ======================  ======================
+
+Hold repair after the tree first ran with a 15 ps margin and stopped at its buffer limit (5,511 buffers, RSZ-0060,
+4,713 endpoints). At 8 ps it inserted 3,151 in func and 297 in shift. Timing after the tree (``flow/timing.tcl``,
+estimated wires): func setup -50.5 ps on ``clk_core`` (two endpoints, from ``u_queues/core_ready_reg`` through a
+fanout of eight queues), +2.0 ps on ``clk_fec``; hold +8.0 ps at FF in func and +7.7 ps in shift.
+
+Global routes and repair
+========================
+
+At a layer adjustment of 0.25 the global router left 39 overflowing tiles, at the top of the west SRAM channel and at
+the north end of lane 7. After ``repair_design``, the incremental global route of the changed nets ran for over half
+an hour with the few overflowing tiles (``grt::FastRouteCore::mazeRouteMSMD`` under ``endIncremental``) and was
+stopped twice. With pin access run first, an adjustment of 0.2 and a full global route after repair, the stage ended:
+
+::
+
+   Total          2755891       1118782           40.60%             3 /  2 /  5
+   route: before repair on global routes
+   worst slack max -392.8
+   worst slack min -24.9
+   route: after repair on global routes
+   worst slack max -228.7
+   worst slack min -43.7
+
+The worst path before repair runs from ``g_queue[3].u_read_pointer_synchronizer/data_out[3]_reg`` (26.6 fF, 343 ps
+slew) through an INVx1 (20.5 fF, 305 ps) placed 21 um south of it, into ``g_queue[3].u_write``: nets in the top of the
+west channel, which the global router detours around its overflowing tiles. Repair on these routes met setup within
+its 20 ps margin (+20.1 ps), but the fresh global route after repair detoured again (-228.7 ps on
+``g_queue[3].u_write/read_pointer[0]_reg``) and moved the SRAM write clock's hookup (-43.7 ps hold at
+``g_queue[2]`` ``wdata_in[8]``).
+
+Placement
+=========
+
+The congestion follows the placement. Cell area per 4 um tile, in percent, of the lane strips (x 8 to 96 um):
+
+==========================  =================  ===================  ===================
+Database                    rows at y 68 to 80  rows at y 28 to 60   rows at y 12 to 20
+==========================  =================  ===================  ===================
+``4_gplace``                29 to 65            0 to 68, most 50-60  39 to 65
+``4_gplace`` legalised only 20 to 101           0 to 69              43 to 79
+``5_place``                 9 to 102            2 to 66              44 to 88
+``5_scan``                  36 to 110           0 to 61              48 to 96
+``6_1_global_route``        57 to 109           0 to 35              50 to 103
+==========================  =================  ===================  ===================
+
+Global placement spreads the lanes evenly. Legalisation alone moved cells by 0.8 um on average (24.6 um at most) and
+lost 9% of wire length; inside ``flow/place.tcl`` it moved them by 2.0 um (30.4 um) and lost 26%. Each later stage
+then piles its new cells at the strips' ends, until the north and south ends of every lane and the top of the west
+channel are full and the middles empty. The cause inside the legaliser is not yet found.
+
+Detailed routing
+================
+
+``flow/detail_route.tcl`` from the repaired global routes, 10 threads, ``ROUTE_ITERATIONS=2``:
+
+=====  ==========  ===============
+Pass   Markers     First full pass
+=====  ==========  ===============
+0      62,828      35,500
+=====  ==========  ===============
+
+ECO trials
+==========
+
+Four trials of ``flow/eco.tcl`` on the first full pass's routed database (dirty, 5,335 markers), each from its own
+extraction, at 3 or 4 threads:
+
+1. Sizing with moves (setup from -44.2 ps to +0.2 ps by 65 swaps), 47 hold buffers with scan_en free, ordinary
+   legalisation, 198 nets stripped. With every routed net's guides kept, the router started the whole layout again
+   (track assignment of 276,241 vertical wires) and was stopped. The stage now clears the guides of every net that it
+   did not touch.
+2. The same with those guides cleared: the router's first pass reported no marker for its first 20%, then stopped 33
+   minutes in with
+   ``[ERROR DRT-1231] Pin u_lanes/g_lane\[1\].u_counters/block_count\[31\]_reg/SE does not have access point``.
+3. With ``repair_design`` ahead (96 buffers in 82 nets) and new cells kept one site from their neighbours: the same
+   DRT-1231 at the same pin.
+4. With scan_en under case analysis, swaps within footprints (setup from -44.2 ps to +5.2 ps, its margin, by 84
+   swaps), 68 hold buffers (hold +4.1 ps), every other routed cell locked, 169 nets stripped: the same DRT-1231 at the
+   same pin.
+
+The pin stands among the old layout's markers; whether the stage routes cleanly from a clean layout is open.
