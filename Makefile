@@ -135,11 +135,11 @@ ci:
 
 # Back end: scan chains, clock trees, routing, GDS and sign-off
 INPUTS_SCAN := $(SETUP) flow/scan_chains.tcl $(SDC_FUNC)
-INPUTS_CTS := $(SETUP) flow/corners.tcl flow/cts.tcl flow/cts_repair.tcl flow/shift_repair.tcl flow/timing.tcl scripts/clock_tree.tcl $(SDC_FUNC) $(SDC_SHIFT)
+INPUTS_CTS := $(SETUP) flow/corner.tcl flow/corners.tcl flow/cts.tcl flow/cts_repair.tcl flow/shift_repair.tcl flow/timing.tcl scripts/clock_tree.tcl $(SDC_FUNC) $(SDC_SHIFT)
 INPUTS_ROUTE := $(SETUP) flow/corners.tcl flow/route.tcl $(SDC_FUNC)
 INPUTS_DETAIL := $(SETUP) flow/detail_route.tcl
 INPUTS_ECO := $(SETUP) flow/corners.tcl flow/extract.tcl flow/eco.tcl flow/finish.tcl $(SDC_FUNC) $(SDC_SHIFT)
-INPUTS_FINAL := $(SETUP) flow/timing.tcl flow/image_routed.tcl scripts/clock_tree.tcl $(SDC_FUNC) $(SDC_SHIFT)
+INPUTS_FINAL := $(SETUP) flow/corner.tcl flow/timing.tcl flow/image_routed.tcl scripts/clock_tree.tcl $(SDC_FUNC) $(SDC_SHIFT)
 INPUTS_GDS := flow/gds.py
 KLAYOUT ?= klayout
 

@@ -148,24 +148,28 @@ proc hook_input {hook} {
   return [[dict get $hook buffer] findITerm A]
 }
 
+# Put a BUFx2 delay buffer ahead of a clock input, at x y
+proc insert_pad {input x y prefix} {
+  set net [$input getNet]
+  set index [incr ::pad_count]
+  set pad [odb::dbInst_create $::block $::pad_master ${prefix}_$index]
+  $pad setLocation $x $y
+  $pad setPlacementStatus PLACED
+  set padded [odb::dbNet_create $::block ${prefix}_net_$index]
+  $padded setSigType CLOCK
+  $input disconnect
+  [$pad findITerm A] connect $net
+  [$pad findITerm Y] connect $padded
+  $input connect $padded
+  return $pad
+}
+
 # Add delay buffers to a hookup, next to its buffer, ahead of it
 proc add_pads {hook count} {
   set buffer [dict get $hook buffer]
   lassign [$buffer getLocation] x y
   for {set i 0} {$i < $count} {incr i} {
-    set input [$buffer findITerm A]
-    set net [$input getNet]
-    set index [incr ::pad_count]
-    set pad [odb::dbInst_create $::block $::pad_master sram_clock_pad_$index]
-    $pad setLocation $x $y
-    $pad setPlacementStatus PLACED
-    set padded [odb::dbNet_create $::block sram_clock_pad_net_$index]
-    $padded setSigType CLOCK
-    $input disconnect
-    [$pad findITerm A] connect $net
-    [$pad findITerm Y] connect $padded
-    $input connect $padded
-    dict lappend hook pads $pad
+    dict lappend hook pads [insert_pad [$buffer findITerm A] $x $y sram_clock_pad]
   }
   return $hook
 }
@@ -378,20 +382,10 @@ proc leaf_driver {net} {
 proc delay_leaf {driver count} {
   lassign [$driver getLocation] x y
   for {set i 0} {$i < $count} {incr i} {
-    set input [$driver findITerm A]
-    set net [$input getNet]
-    set index [incr ::pad_count]
-    set pad [odb::dbInst_create $::block $::pad_master leaf_clock_pad_$index]
-    $pad setLocation $x $y
-    $pad setPlacementStatus PLACED
-    set padded [odb::dbNet_create $::block leaf_clock_pad_net_$index]
-    $padded setSigType CLOCK
-    $input disconnect
-    [$pad findITerm A] connect $net
-    [$pad findITerm Y] connect $padded
-    $input connect $padded
+    insert_pad [$driver findITerm A] $x $y leaf_clock_pad
   }
 }
+
 foreach {mux sram_clock} {u_core_clock_mux/u_mux wclk u_fec_clock_mux/u_mux rclk} {
   set root [[[$block findInst $mux] findITerm Y] getNet]
   set leaves [tree_leaves $root]

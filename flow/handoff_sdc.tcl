@@ -1,7 +1,6 @@
 # Hand-off constraints
 # One session per mode and corner. DATABASE names the final database, SPEF its parasitics, SDC the project's
 # constraints of MODE, and OUTPUT the plain SDC to write.
-set corner $::env(CORNER)
 set mode $::env(MODE)
 set output $::env(OUTPUT)
 set started [clock seconds]
@@ -9,14 +8,7 @@ proc progress {message} {
   puts [format "handoff_sdc: %4d s  %s" [expr {[clock seconds] - $::started}] $message]
 }
 
-# Read the corner's twin of every Liberty file that the setup names at SS
-rename read_liberty read_liberty_file
-proc read_liberty {file} {
-  read_liberty_file [string map [list _SS_ _${::corner}_] $file]
-}
-source flow/setup.tcl
-rename read_liberty {}
-rename read_liberty_file read_liberty
+source flow/corner.tcl
 progress "read Liberty at $corner"
 
 read_db $::env(DATABASE)

@@ -1,18 +1,10 @@
 # Timing after the clock tree
 # One session per mode and corner, as sign-off reads them. STAGE names the database, and SPEF its parasitics
 # where extracted; without it wires are estimated from placement.
-set corner $::env(CORNER)
 set mode $::env(MODE)
 set stage $::env(STAGE)
 
-# Read the corner's twin of every Liberty file that the setup names at SS
-rename read_liberty read_liberty_file
-proc read_liberty {file} {
-  read_liberty_file [string map [list _SS_ _${::corner}_] $file]
-}
-source flow/setup.tcl
-rename read_liberty {}
-rename read_liberty_file read_liberty
+source flow/corner.tcl
 
 read_db $build/$stage.odb
 apply_settings

@@ -2,21 +2,13 @@
 # One session per mode and corner, since with several corners loaded a fast model gets the slow corner's
 # clock-to-output. DATABASE names the final database, SPEF its parasitics, SDC the hand-off constraints of MODE
 # at CORNER, and OUTPUT the Liberty file to write.
-set corner $::env(CORNER)
 set mode $::env(MODE)
 set started [clock seconds]
 proc progress {message} {
   puts [format "timing_model: %4d s  %s" [expr {[clock seconds] - $::started}] $message]
 }
 
-# Read the corner's twin of every Liberty file that the setup names at SS
-rename read_liberty read_liberty_file
-proc read_liberty {file} {
-  read_liberty_file [string map [list _SS_ _${::corner}_] $file]
-}
-source flow/setup.tcl
-rename read_liberty {}
-rename read_liberty_file read_liberty
+source flow/corner.tcl
 progress "read Liberty at $corner"
 
 read_db $::env(DATABASE)
