@@ -207,11 +207,16 @@ for {set pair 0} {$pair < 2} {incr pair} {
     [matching_cells [list "^u_queues/g_queue\\\[\[[join $queues {}]\]\\\]\\."]]
 }
 
+# FEC strip: the clk_fec bridge, the queues' ready levels, and the clk_fec clock mux and reset synchroniser, in
+# the rows below the SRAMs
+# Left outside every fence, the global placer put 111 of these 266 cells inside the lanes and other fences, which
+# then took them in and overfilled.
+set sram_bottom [expr {$band_bottom - 2 * $sram_height - $row_gap}]
+add_region fec_strip [list [expr {$columns_left - $halo}] $core_bottom $core_right [expr {$sram_bottom - $halo}]] \
+  [matching_cells {{^u_fec_bridge/} {^u_fec_clock_mux/} {^u_fec_reset_synchronizer/} {^u_queues/(core|fec)_ready}}]
+
 # South strip: register file, clk_core bridge, frame reference, and the clock muxes and reset synchronisers of
 # clk_core and pclk, at 50% fill
-# The clk_fec bridge, the queues' ready levels and the clk_fec clock mux stay free, in the rows below the SRAMs
-# between the south strip and the channels. The global placer diverged (GPL-0305) when only a dozen cells were
-# left outside the fences.
 set south_cells [matching_cells {
   {^u_registers/} {^u_core_bridge/} {^u_lanes/u_reference/}
   {^u_(core|apb)_clock_mux/} {^u_(core|apb)_reset_synchronizer/}

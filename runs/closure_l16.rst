@@ -115,6 +115,19 @@ lost 9% of wire length; inside ``flow/place.tcl`` it moved them by 2.0 um (30.4 
 then piles its new cells at the strips' ends, until the north and south ends of every lane and the top of the west
 channel are full and the middles empty. The cause inside the legaliser is not yet found.
 
+One contributor is found. The 266 cells that the floorplan leaves outside every fence (the ``clk_fec`` bridge, the
+queues' ready levels, the ``clk_fec`` clock multiplexer and reset synchroniser) are placed by the global placer
+inside the fences too, and ``join_regions`` (``flow/setup.tcl``) then adds each to the fence that it lies in: after
+global placement 111 of them belonged to lanes 0 to 7, the channels, the band or the south strip, and 105 after
+placement repair. This overfills the lanes where they land (1,362 cells of lane 6 moved more than 5 um in
+legalisation alone) and scatters the ``clk_fec`` bridge, and with it the ``clk_fec`` tree, over the west half.
+
+``flow/floorplan.tcl`` now gives these cells a fence of their own in the rows below the SRAMs (``fec_strip``, 40 um2
+of cells in 293 um2), which the plan had meant for them. Tried to placement only, at 4 threads on the same
+synthesised netlist: global placement converged as before (no GPL-0305), the legalisation in ``flow/place.tcl`` lost
+20% of wire length instead of 26%, and the floorplan, constraint and supply checks passed; but four lanes were still
+hollowed (0 to 20% in their middles against 65 to 105% at their ends), so the legaliser's own part remains.
+
 Detailed routing
 ================
 
