@@ -128,6 +128,14 @@ synthesised netlist: global placement converged as before (no GPL-0305), the leg
 20% of wire length instead of 26%, and the floorplan, constraint and supply checks passed; but four lanes were still
 hollowed (0 to 20% in their middles against 65 to 105% at their ends), so the legaliser's own part remains.
 
+The legaliser's part is the global placer's stopping point. It stops at 10% overflow by default, and the legaliser then
+spills the overfilled bins to the ends of the strips. Stopped at 5% (``flow/global_place.tcl``, 2,413 iterations
+instead of 996, 146 to 342 s at 2 to 4 threads against 107 s), legalisation alone moved cells by 0.4 um on average
+and 12.4 um at most and lost 4% of wire length, and ``flow/place.tcl`` lost 9% instead of 26%. After placement repair
+one lane (lane 3, where ``repair_design`` put most of its buffers) is still hollowed; the other seven hold 40 to 67%
+in every tile of their middles. The floorplan, constraint and supply checks and the floorplan bad cases passed on this
+placement. It has not yet gone through the scan stage, the tree or routing.
+
 Detailed routing
 ================
 

@@ -49,7 +49,10 @@ strips and the west SRAM channel: after global placement every 4 um tile of the 
 placement repair and the scan stage their north and south ends hold 85 to 110% while their middles hold 0 to 20%.
 One contributor is fixed: the 266 cells that the floorplan left outside every fence (the `clk_fec` bridge, the queues'
 ready levels, the `clk_fec` clock multiplexer) were placed inside the lane and channel fences and taken in by them, and
-`flow/floorplan.tcl` now fences them below the SRAMs, tried to placement only. Global routing of the repaired tree
+`flow/floorplan.tcl` now fences them below the SRAMs. The other is the global placer's stopping point: at its default
+10% overflow the legaliser spilled the overfilled bins to the strips' ends, and stopped at 5% it moves cells by 0.4 um
+on average, and placement with repair loses 9% of wire length instead of 26%, with one lane still hollowed. Both are
+tried to placement only. Global routing of the repaired tree
 left 5 overflowing tiles at the top of the west channel, and nets detoured there
 read -392.8 ps of setup slack on global routes before repair and -228.7 ps after it. The detailed router's first
 pass left 62,828 markers (35,500 in the first full pass). The record gives the figures of the passes that ran.
@@ -99,7 +102,7 @@ in reset, and nothing reads the registers that the extra edges reload. `make ci`
 
 To be attacked first in the next pass:
 
-1. Find why legalisation still hollows the lane strips and the west channel, and fix it in the placement scripts.
+1. Rebuild from the new placement, and find why placement repair still hollows lane 3.
 2. Route the repaired tree uncapped, judging it on the per-pass marker reports.
 3. Run the ECO stage on the clean layout, and take its router past DRT-1231 if it appears there.
 4. Run `make signoff` and `make views` on that layout.
