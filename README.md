@@ -44,18 +44,17 @@ routed only in part, so it has no sign-off run yet:
   72.9 ps on `clk_core` and 71.3 ps on `clk_fec` (76.5 and 80.2 ps in the first full pass), insertion 280.2 and
   253.0 ps.
 
-What still stops the closure pass is placement and routing, not the fixes above. Legalisation hollows out the lane
-strips and the west SRAM channel: after global placement every 4 um tile of the lanes holds 45 to 65% cells, and after
-placement repair and the scan stage their north and south ends hold 85 to 110% while their middles hold 0 to 20%.
-One contributor is fixed: the 266 cells that the floorplan left outside every fence (the `clk_fec` bridge, the queues'
-ready levels, the `clk_fec` clock multiplexer) were placed inside the lane and channel fences and taken in by them, and
-`flow/floorplan.tcl` now fences them below the SRAMs. The other is the global placer's stopping point: at its default
-10% overflow the legaliser spilled the overfilled bins to the strips' ends, and stopped at 5% it moves cells by 0.4 um
-on average, and placement with repair loses 9% of wire length instead of 26%, with one lane still hollowed. Both are
-tried to placement only. Global routing of the repaired tree
-left 5 overflowing tiles at the top of the west channel, and nets detoured there
-read -392.8 ps of setup slack on global routes before repair and -228.7 ps after it. The detailed router's first
-pass left 62,828 markers (35,500 in the first full pass). The record gives the figures of the passes that ran.
+What still stops the closure pass is placement and routing, not the fixes above. Legalisation hollowed out the lane
+strips and the west SRAM channel: after global placement every 4 um tile of the lanes held 45 to 65% cells, and after
+placement repair and the scan stage their north and south ends held 85 to 110% while their middles held 0 to 20%.
+Global routing of that placement left 5 overflowing tiles at the top of the west channel, where detoured nets read
+-392.8 ps of setup slack on global routes before repair and -228.7 ps after it, and the detailed router's first pass
+left 62,828 markers (35,500 in the first full pass). Two causes are found and fixed in the scripts, tried to placement
+only. The 266 cells that the floorplan left outside every fence (the `clk_fec` bridge, the queues' ready levels, the
+`clk_fec` clock multiplexer) were placed inside the lane and channel fences and taken in by them, and
+`flow/floorplan.tcl` now fences them below the SRAMs. The global placer stopped at its default 10% overflow, and the
+legaliser spilled the overfilled bins to the strips' ends; stopped at 5%, it leaves legalisation moving cells by 0.4 um
+on average, and placement with repair loses 9% of wire length instead of 26%, with one lane still hollowed. The record gives the figures of the passes that ran.
 
 The RTL is frozen. Its last change is commit `25c823a`, and the freeze was declared with commit `0c9cd31`. From
 there on an RTL change needs a reason from a report, a review or a failing test. None has been made since. The
