@@ -145,7 +145,14 @@ Detailed routing
 Pass   Markers     First full pass
 =====  ==========  ===============
 0      62,828      35,500
+1      39,015      15,058
 =====  ==========  ===============
+
+The run was stopped early in its third pass, once the placement findings below had shown its cause.
+``runs/markers_closure_pass1.png`` draws the per-pass report ``route_drc.rpt-1.rpt`` (30,177 markers listed) with
+``flow/plot_markers.tcl``: the SRAM pin edges, which held 4,050 of the first full pass's final markers, are now clean,
+and the markers sit where placement had packed the cells, at both ends of lanes 2 to 6 and in the top half of the west
+channel, mostly end-of-line keep-outs and shorts on M2 to M4.
 
 ECO trials
 ==========

@@ -49,7 +49,8 @@ strips and the west SRAM channel: after global placement every 4 um tile of the 
 placement repair and the scan stage their north and south ends held 85 to 110% while their middles held 0 to 20%.
 Global routing of that placement left 5 overflowing tiles at the top of the west channel, where detoured nets read
 -392.8 ps of setup slack on global routes before repair and -228.7 ps after it, and the detailed router's first pass
-left 62,828 markers (35,500 in the first full pass). Two causes are found and fixed in the scripts, tried to placement
+left 62,828 markers (35,500 in the first full pass) and its second 39,015, all of them where placement had packed the
+cells and none at the SRAM pins (`runs/markers_closure_pass1.png`). Two causes are found and fixed in the scripts, tried to placement
 only. The 266 cells that the floorplan left outside every fence (the `clk_fec` bridge, the queues' ready levels, the
 `clk_fec` clock multiplexer) were placed inside the lane and channel fences and taken in by them, and
 `flow/floorplan.tcl` now fences them below the SRAMs. The global placer stopped at its default 10% overflow, and the
