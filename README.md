@@ -98,7 +98,7 @@ pass's layout only.
 The mutant survivors are listed as weaknesses. Survivors 10, 11 and 106 need a 32-bit counter's upper half to reach
 2^26 or 2^16 frames, which takes 30 to 60 ms of simulated time, and sign-off's design check refuses a testbench that
 deposits state inside the design. Survivor 17 (lane 1's clock gate held open) changes no port: a disabled lane is held
-in reset, and nothing reads the registers that the extra edges reload. `make ci` passed in 952 s on the last landing.
+in reset, and nothing reads the registers that the extra edges reload. `make ci` (`.ci/run`) passed on a clean clone of commit `b00d9b5` in 652 s (4 passed, 0 failed).
 
 To be attacked first in the next pass:
 
