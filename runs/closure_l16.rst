@@ -174,3 +174,28 @@ extraction, at 3 or 4 threads:
    same pin.
 
 The pin stands among the old layout's markers; whether the stage routes cleanly from a clean layout is open.
+
+Rebuild from the new placement
+==============================
+
+``make build/deframer/6_1_global_route.odb`` at 8 threads on commit ``b00d9b5`` (fenced ``clk_fec`` side cells, global
+placement to 5% overflow), then ``flow/detail_route.tcl`` at 14 threads with ``ROUTE_ITERATIONS=0`` (one pass):
+
+=====================================================  =====================  =====================
+Figure                                                 Closure pass           Rebuild
+=====================================================  =====================  =====================
+Skew after the tree, SS, ``clk_core`` / ``clk_fec``     72.9 / 71.3 ps         78.4 / 69.8 ps
+Insertion after the tree, SS                           280.2 / 253.0 ps       288.3 / 269.2 ps
+Setup after the tree, SS, ``clk_core`` / ``clk_fec``    -50.5 / +2.0 ps        -54.7 / -0.3 ps
+Hold after the tree, FF, func / shift                  +8.0 / +7.7 ps         +8.0 / +5.3 ps
+Global-route overflow                                  5 tiles                3 tiles
+Setup on global routes, before / after repair          -392.8 / -228.7 ps     -150.0 / -23.3 ps
+Hold on global routes after repair                     -43.7 ps               -0.6 ps
+Hold buffers (share of cell area)                      3.61%                  3.43%
+Router markers after pass 0                            62,828                 44,204
+=====================================================  =====================  =====================
+
+``runs/markers_rebuild_pass0.png`` draws the 35,186 markers that the one-pass route left. Lanes 4 to 7 and the west
+channel, evenly filled now, hold few of them. Lanes 0 to 3 were still hollowed by the later stages (85 to 100% at their
+ends, 0 to 20% in their middles on the repaired global routes), and with the top of the east channel they hold the
+dense clusters. Which of the scan, tree and repair stages' legalisations packs them is the next thing to find.

@@ -17,6 +17,7 @@ Back-end trial on length 16 placement detailed route  -213.0 / -190.5 after CTS 
 *Scan chains and clock trees*         route pass 0    -3.9 / +0.7     -3.9 / 0       +1.4    3         46,504 55,222, 7,932
 *First full pass*                     GDS, signoff    -37.2 / -44.2   -260 / -781    -10.7   0         5,335  55,613, 7,962
 *Closure pass*                        route pass 1    -228.7 / +17.3  -1,490 total   -43.7   5         39,015 56,717, 8,043
+*Rebuild from the new placement*      route pass 0    -23.3 / n/a     -35.8 total    -0.6    3         44,204 56,556, 8,028
 ====================================  ==============  ==============  =============  ======  ========  =====  ================
 
 The cell area is that of the synthesised cells on the floorplan, and after the clock tree that of the repaired
@@ -24,5 +25,5 @@ database. In the clock-tree row, timing is that of the repaired tree with estima
 modes at FF, the overflow is that of the global route of the repaired tree, and the DRC count is the router's markers
 after its first pass. In the full-pass row, timing is routed and extracted (``make final``), hold is the worst of both
 modes at FF, and the DRC count is the capped router's markers. In the closure-pass row, timing is that of global routes after
-repair (``flow/route.tcl``, TNS of both clocks together, hold at FF), and the DRC count is the router's after its second pass. ``runs/routed.png`` is its picture. ``runs/placed.png`` is the picture of the last placed
+repair (``flow/route.tcl``, TNS of both clocks together, hold at FF), and the DRC count is the router's after its second pass (first pass in the rebuild row). ``runs/routed.png`` is its picture. ``runs/placed.png`` is the picture of the last placed
 run, written by ``flow/image.tcl`` and scaled to 800 pixels wide.

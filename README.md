@@ -55,7 +55,10 @@ only. The 266 cells that the floorplan left outside every fence (the `clk_fec` b
 `clk_fec` clock multiplexer) were placed inside the lane and channel fences and taken in by them, and
 `flow/floorplan.tcl` now fences them below the SRAMs. The global placer stopped at its default 10% overflow, and the
 legaliser spilled the overfilled bins to the strips' ends; stopped at 5%, it leaves legalisation moving cells by 0.4 um
-on average, and placement with repair loses 9% of wire length instead of 26%, with one lane still hollowed. The record gives the figures of the passes that ran.
+on average, and placement with repair loses 9% of wire length instead of 26%, with one lane still hollowed. Rebuilt on commit `b00d9b5` with both fixes, the repaired global routes read -23.3 ps of
+setup and -0.6 ps of hold, and the router's first pass left 44,204 markers, clustered in lanes 0 to 3 and the top of
+the east channel, which the later stages still pack (`runs/markers_rebuild_pass0.png`). The record gives the figures
+of the passes that ran.
 
 The RTL is frozen. Its last change is commit `25c823a`, and the freeze was declared with commit `0c9cd31`. From
 there on an RTL change needs a reason from a report, a review or a failing test. None has been made since. The
