@@ -17,7 +17,7 @@ Back-end trial on length 16 placement detailed route  -213.0 / -190.5 after CTS 
 *Scan chains and clock trees*         route pass 0    -3.9 / +0.7     -3.9 / 0       +1.4    3         46,504 55,222, 7,932
 *First full pass*                     GDS, signoff    -37.2 / -44.2   -260 / -781    -10.7   0         5,335  55,613, 7,962
 *Closure pass*                        route pass 1    -228.7 / +17.3  -1,490 total   -43.7   5         39,015 56,717, 8,043
-*Rebuild from the new placement*      route pass 0    -23.3 / n/a     -35.8 total    -0.6    3         44,204 56,556, 8,028
+*Rebuild from the new placement*      route pass 0    -23.3 / +22.5   -35.8 total    -0.6    3         44,204 56,556, 8,028
 ====================================  ==============  ==============  =============  ======  ========  =====  ================
 
 The cell area is that of the synthesised cells on the floorplan, and after the clock tree that of the repaired
