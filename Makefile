@@ -138,7 +138,7 @@ INPUTS_SCAN := $(SETUP) flow/scan_chains.tcl $(SDC_FUNC)
 INPUTS_CTS := $(SETUP) flow/corner.tcl flow/corners.tcl flow/cts.tcl flow/cts_repair.tcl flow/shift_repair.tcl flow/timing.tcl scripts/clock_tree.tcl $(SDC_FUNC) $(SDC_SHIFT)
 INPUTS_ROUTE := $(SETUP) flow/corners.tcl flow/route.tcl $(SDC_FUNC)
 INPUTS_DETAIL := $(SETUP) flow/detail_route.tcl
-INPUTS_ECO := $(SETUP) flow/corners.tcl flow/extract.tcl flow/eco.tcl flow/finish.tcl $(SDC_FUNC) $(SDC_SHIFT)
+INPUTS_ECO := $(SETUP) flow/corners.tcl flow/extract.tcl flow/eco.tcl flow/eco_round.sh flow/finish.tcl $(SDC_FUNC) $(SDC_SHIFT)
 INPUTS_FINAL := $(SETUP) flow/corner.tcl flow/timing.tcl flow/image_routed.tcl scripts/clock_tree.tcl $(SDC_FUNC) $(SDC_SHIFT)
 INPUTS_GDS := flow/gds.py
 KLAYOUT ?= klayout
@@ -203,9 +203,9 @@ $(BUILD)/6_1_route.odb: $(BUILD)/detail.stamp $(BUILD)/6_1_global_route.odb
 # Each ECO round repairs one mode on the parasitics extracted from the round before, then the rows are filled
 $(BUILD)/6_final.odb: $(BUILD)/eco.stamp $(BUILD)/6_1_route.odb
 	$(call run_stage,6_extract_route,STAGE=6_1_route $(OPENROAD) -exit -no_init flow/extract.tcl)
-	$(call run_stage,6_eco_func,ECO_MODE=func ECO_IN=6_1_route ECO_OUT=6_2_eco_func $(OPENROAD) -exit -no_init flow/eco.tcl)
+	$(call run_stage,6_eco_func,sh flow/eco_round.sh func 6_1_route 6_2_eco_func)
 	$(call run_stage,6_extract_func,STAGE=6_2_eco_func $(OPENROAD) -exit -no_init flow/extract.tcl)
-	$(call run_stage,6_eco_shift,ECO_MODE=shift ECO_IN=6_2_eco_func ECO_OUT=6_3_eco_shift $(OPENROAD) -exit -no_init flow/eco.tcl)
+	$(call run_stage,6_eco_shift,sh flow/eco_round.sh shift 6_2_eco_func 6_3_eco_shift)
 	$(call run_stage,6_finish,FINISH_IN=6_3_eco_shift $(OPENROAD) -exit -no_init flow/finish.tcl)
 	$(call run_stage,6_extract_final,STAGE=6_final $(OPENROAD) -exit -no_init flow/extract.tcl)
 	@grep -h "^eco:\|worst slack" $(BUILD)/logs/6_eco_func.log $(BUILD)/logs/6_eco_shift.log

@@ -95,6 +95,26 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Nets of pins that an earlier attempt's router found without an access point (DRT-1231) are routed again too
+# The router then stopped on nets that the repair had not touched, next to cells that it had put in.
+if {[info exists ::env(ECO_REROUTE)] && [file exists $::env(ECO_REROUTE)]} {
+  set file [open $::env(ECO_REROUTE)]
+  foreach pin [split [string trim [read $file]] \n] {
+    if {$pin eq ""} {
+      continue
+    }
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]] eq "NULL"} {
+      error "eco: pin $pin from $::env(ECO_REROUTE) is not in the database"
+    }
+    set net [$iterm getNet]
+    dict set touched [$net getName] $net
+    puts "eco: $mode routes [$net getName] again, for pin $pin"
+  }
+  close $file
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

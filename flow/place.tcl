@@ -1,6 +1,7 @@
 # Placement
 source flow/setup.tcl
 open_stage 4_gplace
+release_fences
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout, then legalise

@@ -47,7 +47,7 @@ set file [open $reports/utilisation.txt w]
 foreach region [$block getRegions] {
   set box [lindex [$region getBoundaries] 0]
   set area 0.0
-  foreach inst [[lindex [$region getGroups] 0] getInsts] {
+  foreach inst [[$block findGroup [$region getName]] getInsts] {
     set master [$inst getMaster]
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }

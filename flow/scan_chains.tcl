@@ -84,10 +84,11 @@ dict for {domain numbers} $chain_plan {
     set last [expr {($part + 1) * $count / $parts - 1}]
     set order [lmap member [serpentine [lrange $members $first $last]] {lindex $member 0}]
 
-    # Move the last flop that is no synchroniser first stage to the end of the chain
-    # A chain that ends on a metastable flop would carry an unsynchronised level to scan_out.
+    # Move the last flop that is neither a synchroniser first stage nor a bridge's holding register to the end
+    # A chain that ends on a metastable flop would carry an unsynchronised level to scan_out, and one that ends on
+    # a holding register, which the RTL leaves out of reset, leaves scan_out unknown after reset.
     set end [expr {[llength $order] - 1}]
-    while {[string match *metastable* [[lindex $order $end] getName]]} {
+    while {[regexp {metastable|^u_(core|fec)_bridge/read_data} [[lindex $order $end] getName]]} {
       incr end -1
     }
     set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]

@@ -33,15 +33,15 @@ proc open_stage {name} {
   read_sdc $::env(SDC_FUNC)
 }
 
-# Put cells that placement, repair or the tree builder added into the region under them, so that legalising
-# keeps them there. A cell off the rows (on an SRAM or in its halo) joins the nearest region, and any other cell
-# outside every region stays with the top level. The new cells are joined to the supply too.
+# Put cells that placement, repair or the tree builder added into the group of the region under them, which the
+# reports and checks count by region. A cell off the rows (on an SRAM or in its halo) joins the nearest region,
+# and any other cell outside every region stays with the top level. The new cells are joined to the supply too.
 proc join_regions {} {
   set block [ord::get_db_block]
   set regions {}
   foreach region [$block getRegions] {
     set box [lindex [$region getBoundaries] 0]
-    lappend regions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex [$region getGroups] 0]]
+    lappend regions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$block findGroup [$region getName]]]
   }
   set spans {}
   foreach row [$block getRows] {
@@ -87,6 +87,23 @@ proc join_regions {} {
   }
   global_connect
   puts "regions: $joined added cells joined a region"
+}
+
+# Release the fences once global placement has used them
+# The legaliser places a fenced unit as a whole: when one of its cells finds no site within the displacement
+# limit, it lifts every cell of that unit and packs them toward the fence's edges. Repair and scan buffers set
+# that off in four lane strips, whose middles emptied (5-40% full) while their ends packed to 80-107%. Each
+# group is taken from its region, so that the legaliser moves cells only locally; the groups keep their cells
+# and names for the reports and checks, and the regions keep their boxes.
+proc release_fences {} {
+  set released 0
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach group [$region getGroups] {
+      $region removeGroup $group
+      incr released
+    }
+  }
+  puts "regions: $released fences released to the legaliser"
 }
 
 # Stop the stage if any cell has a supply pin on no net

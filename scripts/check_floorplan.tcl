@@ -60,7 +60,7 @@ foreach region [$block getRegions] {
   set box [lindex [$region getBoundaries] 0]
   set region_area [expr {[microns [$box getDX]] * [microns [$box getDY]]}]
   set cells 0.0
-  set group [lindex [$region getGroups] 0]
+  set group [$block findGroup [$region getName]]
   foreach inst [$group getInsts] {
     set cells [expr {$cells + [area $inst]}]
     lassign [centre $inst] x y
