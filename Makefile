@@ -226,7 +226,8 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.stamp $(BUILD)/6_final.odb
 # The whole flow, then every sign-off check on its results
 signoff: $(BUILD)/6_final.gds $(BUILD)/reports/routed.png
 	signoff run signoff/deframer.toml -D build=$(BUILD)
-	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory own-checks XCHECK_NETLIST=$(BUILD)/6_final.v CELL_MIX_DATABASE=$(BUILD)/6_final.odb \
+	  CLOCK_TREE_DATABASE=$(BUILD)/6_final.odb CLOCK_TREE_SPEF=$(BUILD)/6_final.spef
 
 # The project's own checks
 include scripts/checks.mk

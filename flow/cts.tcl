@@ -194,9 +194,12 @@ proc remove_pads {hook count} {
 # Give each SRAM clock pin a buffer of its own, hung on the tree net that gives it the arrival it needs
 # The write clock leads the mean late arrival of the clk_core registers within 25 um of the pin by 30 ps at
 # SS, which keeps the SRAM's 50 ps hold at FF on the write data, which comes from flops beside it, mostly out of
-# the buffers' hands; but it comes no earlier than the tree's earliest register, so that the lead doesn't widen
-# the skew, and hold repair covers what it then leaves. The read clock's address comes over tens of microns from the north band, so it needs no
-# lead and aims at the middle of the clk_fec registers' spread, to keep that tree's skew. The pin loads 25 fF,
+# the buffers' hands; but it comes no earlier than the tree's earliest register, nor more than the leaf window
+# and 5 ps before its latest, so that the lead doesn't widen the skew, and hold repair covers what it then leaves.
+# With the SDC's 5% derates, skew counts the latest late arrival against 0.905 of the earliest: a pin 45 ps
+# before the latest of a 300 ps tree counts as 69 ps of skew. The read clock's address comes over tens of
+# microns from the north band, so it needs no lead and aims at the middle of the clk_fec registers' spread, to
+# keep that tree's skew. The pin loads 25 fF,
 # as much as fifty flops, so it never shares a tree net; a BUFx12f drives it. Only tree pins within 40 um take
 # part, because a long hookup on a trunk net moves the whole tree.
 # The arrival that a tree pin gives is first predicted as its own plus 45 ps for the new buffer and 0.7 ps for
@@ -208,11 +211,31 @@ set buffer_delay 45.0
 set pad_delay 12.0
 set wire_delay 0.7
 set reach 25.0
+set leaf_window 40.0
+set leaf_pad_delay 12.0
 set hookup 40.0
 set tolerance 10.0
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
 set pad_count 0
+proc hook_target {iterm root registers where} {
+  set nearby {}
+  set all {}
+  foreach register $registers {
+    lassign $register arrival location
+    lappend all $arrival
+    if {[distance $location $where] < $::reach} {
+      lappend nearby $arrival
+    }
+  }
+  if {[[$iterm getMTerm] getName] eq "rclk"} {
+    return [expr {([tcl::mathfunc::min {*}$all] + [tcl::mathfunc::max {*}$all]) / 2}]
+  } elseif {[llength $nearby]} {
+    return [expr {max([tcl::mathop::+ {*}$nearby] / [llength $nearby] - 30.0, [tcl::mathfunc::min {*}$all],
+      [tcl::mathfunc::max {*}$all] - $::leaf_window - 5.0)}]
+  }
+  error "cts: no register of [$root getName] within $::reach um of [[$iterm getInst] getName]/wclk"
+}
 sta::worst_slack_cmd max
 set trees {}
 set hooks {}
@@ -224,22 +247,7 @@ foreach entry $sram_clocks {
   lassign [dict get $trees [$root getName]] points registers
   lassign [$iterm getAvgXY] found pin_x pin_y
   set where [list [expr {$pin_x / 1000.0}] [expr {$pin_y / 1000.0}]]
-  set nearby {}
-  set all {}
-  foreach register $registers {
-    lassign $register arrival location
-    lappend all $arrival
-    if {[distance $location $where] < $reach} {
-      lappend nearby $arrival
-    }
-  }
-  if {[[$iterm getMTerm] getName] eq "rclk"} {
-    set target [expr {([tcl::mathfunc::min {*}$all] + [tcl::mathfunc::max {*}$all]) / 2}]
-  } elseif {[llength $nearby]} {
-    set target [expr {max([tcl::mathop::+ {*}$nearby] / [llength $nearby] - 30.0, [tcl::mathfunc::min {*}$all])}]
-  } else {
-    error "cts: no register of [$root getName] within $reach um of [[$iterm getInst] getName]/wclk"
-  }
+  set target [hook_target $iterm $root $registers $where]
   set chosen [choose_driver $points $where $target $buffer_delay {}]
   if {$chosen eq ""} {
     error "cts: no tree net within $hookup um of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -267,74 +275,82 @@ proc hook_label {hook} {
   set iterm [dict get $hook iterm]
   return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
-for {set round 1} {$round <= 6} {incr round} {
-  set seconds [update_arrivals]
-  set mended 0
-  set updated {}
-  foreach hook $hooks {
-    lassign [dict get $hook driver] net arrival location
-    set actual [late_arrival [get_pins [hook_label $hook]]]
-    set error [expr {$actual - [dict get $hook target]}]
-    set pads [llength [dict get $hook pads]]
-    puts [format "cts: round %d, %s at %.1f ps on %s (%.1f ps, %.0f um away) with %d delay buffers, target %.1f ps, off by %+.1f ps" \
-      $round [hook_label $hook] $actual [$net getName] $arrival [distance $location [dict get $hook where]] $pads \
-      [dict get $hook target] $error]
+proc mend_hooks {pass} {
+  global hooks trees wire_delay tolerance
+  for {set round 1} {$round <= 6} {incr round} {
+    set seconds [update_arrivals]
+    set mended 0
+    set updated {}
+    foreach hook $hooks {
+      lassign [dict get $hook driver] net arrival location
+      set actual [late_arrival [get_pins [hook_label $hook]]]
+      set error [expr {$actual - [dict get $hook target]}]
+      set pads [llength [dict get $hook pads]]
+      puts [format "cts: %s round %d, %s at %.1f ps on %s (%.1f ps, %.0f um away) with %d delay buffers, target %.1f ps, off by %+.1f ps" \
+        $pass $round [hook_label $hook] $actual [$net getName] $arrival [distance $location [dict get $hook where]] $pads \
+        [dict get $hook target] $error]
 
-    # Learn a delay buffer's worth where only the count changed since the last round
-    lassign [dict get $hook last] last_net last_pads last_actual
-    if {$last_net eq [$net getName] && $last_pads != $pads} {
-      set step [expr {($actual - $last_actual) / ($pads - $last_pads)}]
-      if {$step > 3.0} {
-        dict set hook pad_delay $step
-      }
-    }
-    dict set hook last [list [$net getName] $pads $actual]
-    if {abs($error) > $tolerance && $round < 6} {
-      incr mended
-      set step [dict get $hook pad_delay]
-      if {$error < 0} {
-        set hook [add_pads $hook [expr {max(1, int(round(-$error / $step)))}]]
-      } elseif {$pads} {
-        set hook [remove_pads $hook [expr {max(1, int(round($error / $step)))}]]
-      } else {
-        lassign [dict get $trees [dict get $hook root]] points
-        set offset [expr {$actual - $arrival - $wire_delay * [distance $location [dict get $hook where]]}]
-        set chosen [choose_driver $points [dict get $hook where] [dict get $hook target] $offset [dict get $hook tried]]
-        if {$chosen ne "" && [lindex $chosen 1] < 3 * $error} {
-          set next [lindex $chosen 0]
-          set input [hook_input $hook]
-          $input disconnect
-          $input connect [lindex $next 0]
-          place_at [dict get $hook buffer] [lindex $next 2]
-          dict set hook driver $next
-          dict lappend hook tried [[lindex $next 0] getName]
-        } else {
-          incr mended -1
+      # Learn a delay buffer's worth where only the count changed since the last round
+      lassign [dict get $hook last] last_net last_pads last_actual
+      if {$last_net eq [$net getName] && $last_pads != $pads} {
+        set step [expr {($actual - $last_actual) / ($pads - $last_pads)}]
+        if {$step > 3.0} {
+          dict set hook pad_delay $step
         }
       }
+      dict set hook last [list [$net getName] $pads $actual]
+      if {abs($error) > $tolerance && $round < 6} {
+        incr mended
+        set step [dict get $hook pad_delay]
+        if {$error < 0} {
+          set hook [add_pads $hook [expr {max(1, int(round(-$error / $step)))}]]
+        } elseif {$pads} {
+          set hook [remove_pads $hook [expr {max(1, int(round($error / $step)))}]]
+        } else {
+          lassign [dict get $trees [dict get $hook root]] points
+          set offset [expr {$actual - $arrival - $wire_delay * [distance $location [dict get $hook where]]}]
+          set chosen [choose_driver $points [dict get $hook where] [dict get $hook target] $offset [dict get $hook tried]]
+          if {$chosen ne "" && [lindex $chosen 1] < 3 * $error} {
+            set next [lindex $chosen 0]
+            set input [hook_input $hook]
+            $input disconnect
+            $input connect [lindex $next 0]
+            place_at [dict get $hook buffer] [lindex $next 2]
+            dict set hook driver $next
+            dict lappend hook tried [[lindex $next 0] getName]
+          } else {
+            incr mended -1
+          }
+        }
+      }
+      lappend updated $hook
     }
-    lappend updated $hook
-  }
-  set hooks $updated
-  puts [format "cts: round %d measured in %.0f s, %d pins mended" $round $seconds $mended]
-  if {$mended == 0} {
-    break
+    set hooks $updated
+    puts [format "cts: %s round %d measured in %.0f s, %d pins mended" $pass $round $seconds $mended]
+    if {$mended == 0} {
+      break
+    }
   }
 }
-foreach hook $hooks {
-  set actual [late_arrival [get_pins [hook_label $hook]]]
-  puts [format "cts: %s hooked on %s with %d delay buffers at %.1f ps, target %.1f ps, off by %+.1f ps" [hook_label $hook] \
-    [[lindex [dict get $hook driver] 0] getName] [llength [dict get $hook pads]] $actual [dict get $hook target] \
-    [expr {$actual - [dict get $hook target]}]]
+proc report_hooks {pass} {
+  foreach hook $::hooks {
+    set actual [late_arrival [get_pins [hook_label $hook]]]
+    puts [format "cts: %s, %s hooked on %s with %d delay buffers at %.1f ps, target %.1f ps, off by %+.1f ps" $pass \
+      [hook_label $hook] [[lindex [dict get $hook driver] 0] getName] [llength [dict get $hook pads]] $actual \
+      [dict get $hook target] [expr {$actual - [dict get $hook target]}]]
+  }
 }
+mend_hooks hookup
+report_hooks hookup
 
 # Delay the early leaves of the clk_core and clk_fec trees
 # Skew is judged from the latest late arrival to the earliest early one, and the routed trees of the first full
 # pass spread about 18 ps wider than these estimates. So each leaf whose registers arrive more than $leaf_window
 # ps before the tree's latest sink gets BUFx2 delay buffers ahead of its leaf buffer, as many as keep its own latest
-# register at least 5 ps before the tree's latest, over two rounds: the first counts each at $pad_delay ps,
-# the second at what that leaf measured.
-set leaf_window 40.0
+# register at least 5 ps before the tree's latest, over two rounds: the first counts each at $leaf_pad_delay ps,
+# the second at what that leaf measured. A window of 30 ps, three rounds and a first count of 18 ps were tried:
+# pads overshot the tree's latest in each round, which the next round chased, and the trees grew to 331 and
+# 339 ps.
 proc tree_leaves {root} {
   set leaves {}
   set queue [list $root]
@@ -346,6 +362,7 @@ proc tree_leaves {root} {
     }
     dict set seen [$net getName] 1
     set registers {}
+    set branches 0
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set master [$inst getMaster]
@@ -356,13 +373,18 @@ proc tree_leaves {root} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend queue [$output getNet]
+            if {[llength [[$output getNet] getITerms]] > 1} {
+              incr branches
+            }
           }
         }
       } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
         lappend registers $iterm
       }
     }
-    if {[llength $registers]} {
+    # A net that also drives a branch is no leaf: delay ahead of its buffer would move the whole branch, and on
+    # the first tries 141 of 185 padded nets were such, which pushed the trees' latest sinks up by 30 to 60 ps.
+    if {[llength $registers] && $branches == 0} {
       dict set leaves [$net getName] [list $net $registers]
     }
   }
@@ -386,11 +408,11 @@ proc delay_leaf {driver count} {
   }
 }
 
-foreach {mux sram_clock} {u_core_clock_mux/u_mux wclk u_fec_clock_mux/u_mux rclk} {
+proc trim_tree {mux sram_clock rounds} {
+  global block hooks leaf_window leaf_pad_delay leaf_steps
   set root [[[$block findInst $mux] findITerm Y] getNet]
   set leaves [tree_leaves $root]
-  set steps {}
-  for {set round 1} {$round <= 2} {incr round} {
+  foreach round $rounds {
     update_arrivals
     set spans {}
     set latest 0.0
@@ -412,9 +434,9 @@ foreach {mux sram_clock} {u_core_clock_mux/u_mux wclk u_fec_clock_mux/u_mux rclk
       if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] || $first >= $latest - $leaf_window} {
         continue
       }
-      set step $pad_delay
-      if {[dict exists $steps $name]} {
-        lassign [dict get $steps $name] before pads
+      set step $leaf_pad_delay
+      if {[dict exists $leaf_steps $name]} {
+        lassign [dict get $leaf_steps $name] before pads
         set step [expr {max(($first - $before) / $pads, 3.0)}]
       }
       set count [expr {min(int(ceil(($latest - $leaf_window - $first) / $step)), int(floor(($latest - 5.0 - $last) / $step)))}]
@@ -422,13 +444,54 @@ foreach {mux sram_clock} {u_core_clock_mux/u_mux wclk u_fec_clock_mux/u_mux rclk
         continue
       }
       delay_leaf $driver $count
-      dict set steps $name [list $first $count]
+      dict set leaf_steps $name [list $first $count]
       incr padded
       incr added $count
     }
     puts [format "cts: %s round %d, latest sink %.1f ps, %d leaves delayed by %d buffers" $mux $round $latest $padded $added]
   }
 }
+set leaf_steps {}
+foreach {mux sram_clock} {u_core_clock_mux/u_mux wclk u_fec_clock_mux/u_mux rclk} {
+  trim_tree $mux $sram_clock {1 2}
+}
+
+# Aim the SRAM clock pins again, at the trimmed trees
+# The delay buffers on the early leaves move those registers' arrivals later, and the SRAM pins, hooked before
+# them, were left as the trees' earliest sinks: 110.6 ps of skew on clk_core and 115.7 ps on clk_fec at SS after
+# the tree. Each pin's target is taken again from the trimmed tree, and the pin is mended to it as before. The
+# hookup and delay-buffer nets are no choice for a move.
+update_arrivals
+foreach name [dict keys $trees] {
+  lassign [describe_tree [$block findNet $name]] points registers
+  set kept {}
+  foreach point $points {
+    if {![regexp {^sram_clock_pad_net_|_(wclk|rclk)$} [[lindex $point 0] getName]]} {
+      lappend kept $point
+    }
+  }
+  dict set trees $name [list $kept $registers]
+}
+set updated {}
+foreach hook $hooks {
+  lassign [dict get $trees [dict get $hook root]] points registers
+  dict set hook target [hook_target [dict get $hook iterm] [$block findNet [dict get $hook root]] $registers \
+    [dict get $hook where]]
+  lassign [dict get $hook driver] net arrival location
+  foreach point $points {
+    if {[lindex $point 0] eq $net && [distance [lindex $point 2] $location] < 0.01} {
+      dict set hook driver $point
+      break
+    }
+  }
+  dict set hook tried [list [$net getName]]
+  dict set hook last {}
+  lappend updated $hook
+}
+set hooks $updated
+mend_hooks retarget
+report_hooks retarget
+
 
 # Legalise the tree buffers inside the regions
 join_regions
