@@ -40,17 +40,49 @@ proc cell_places {} {
 }
 set places [cell_places]
 
-# Repair setup at SS in func, then hold at FF in the mode, within margins that cover the step from these
-# parasitics to sign-off's
-# Setup is repaired by swaps within each cell's footprint only, so that no routed cell moves and no pin changes
-# shape, and hold by buffers. Rebuffering on a routed database needs global routes for the nets that it splits,
-# which the stored guides don't give (RSZ-0074).
+# Repair slew and setup at SS in func, and hold in the mode, without moving a routed cell where that serves
+# The router's incremental passes on this layout stalled near 85 markers, and its memory then grew past the
+# machine's 47 GB (killed twice, with 29 slew buffers and 3 hold buffers to route, and with the clock trim's 11
+# delay buffers and 215 hold buffers). So by default the stage changes only what keeps every pin's shape: Vt swaps
+# for slew and setup, and hold buffers only where hold is missed outright. ECO_CLOCK_TRIM=1 adds the clock trim
+# (flow/clock_trim.tcl), whose delay buffers need the router.
+# Slew: the extracted wires load some drivers beyond the estimates. On the released route trial 31 pins (lane
+# outputs that an INVx1 drives to all eight packers, about 75 um) were over the SDC's 320 ps at SS, by up to 43 ps.
+# Each driver of a pin over 288 ps (a 10% margin) becomes its SLVT twin, which has the same footprint.
+proc vt_swap_slew {limit} {
+  set swapped {}
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} {
+      continue
+    }
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [[sta::sta_to_db_pin $driver] getInst]
+      if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem]} {
+        continue
+      }
+      set twin [[ord::get_db] findMaster ${stem}SL]
+      if {$twin ne "NULL" && [$twin getWidth] == [[$inst getMaster] getWidth]} {
+        $inst swapMaster $twin
+        lappend swapped [$inst getName]
+      }
+    }
+  }
+  return [lsort -unique $swapped]
+}
 global_route -start_incremental
 if {$mode eq "func"} {
+  if {[info exists ::env(ECO_CLOCK_TRIM)] && $::env(ECO_CLOCK_TRIM)} {
+    source flow/clock_trim.tcl
+  }
+  set swapped [vt_swap_slew 288.0]
+  puts "eco: func swapped [llength $swapped] slew drivers to SLVT"
+  set swapped [vt_swap_slew 288.0]
+  puts "eco: func swapped [llength $swapped] more after the first swaps"
   repair_timing -setup -setup_margin 5 -match_cell_footprint -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -skip_pin_swap -repair_tns 100 -max_passes 5
 }
-repair_timing -hold -hold_margin 4 -max_buffer_percent 2
+repair_timing -hold -hold_margin 0 -max_buffer_percent 2
 
 # Legalise the new and widened cells only, leaving every other routed cell where the router found it
 # They keep one site from their neighbours, so that no routed pin loses its access.
