@@ -44,7 +44,7 @@ set places [cell_places]
 # The router's incremental passes on this layout stalled near 85 markers, and its memory then grew past the
 # machine's 47 GB (killed twice, with 29 slew buffers and 3 hold buffers to route, and with the clock trim's 11
 # delay buffers and 215 hold buffers). So by default the stage changes only what keeps every pin's shape: Vt swaps
-# for slew and setup, and hold buffers only where hold is missed outright. ECO_CLOCK_TRIM=1 adds the clock trim
+# for slew, setup and hold. ECO_CLOCK_TRIM=1 adds the clock trim
 # (flow/clock_trim.tcl), whose delay buffers need the router.
 # Slew: the extracted wires load some drivers beyond the estimates. On the released route trial 31 pins (lane
 # outputs that an INVx1 drives to all eight packers, about 75 um) were over the SDC's 320 ps at SS, by up to 43 ps.
@@ -82,7 +82,47 @@ if {$mode eq "func"} {
   repair_timing -setup -setup_margin 5 -match_cell_footprint -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -skip_pin_swap -repair_tns 100 -max_passes 5
 }
-repair_timing -hold -hold_margin 0 -max_buffer_percent 2
+
+# Hold: each path that misses outright slows its last cell before the endpoint to the next slower Vt twin (SLVT to
+# LVT, LVT to RVT), which keeps the footprint, for up to four rounds; a buffer would need the router. In shift the
+# one miss of the closure layout was 0.7 ps at FF, from scan_in[7] through its port buffer.
+proc vt_slow_hold {} {
+  set slower {SL L L R}
+  set swapped {}
+  for {set round 1} {$round <= 4} {incr round} {
+    set ends [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1]
+    if {![llength $ends]} {
+      break
+    }
+    set changed 0
+    foreach end $ends {
+      set pins [[$end path] pins]
+      for {set i [expr {[llength $pins] - 2}]} {$i >= 0} {incr i -1} {
+        set pin [lindex $pins $i]
+        if {[get_property $pin direction] ne "output" || [get_cells -quiet -of_objects $pin] eq ""} {
+          continue
+        }
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[regexp {^(.*_ASAP7_75t_)(SL|L)$} [[$inst getMaster] getName] -> stem vt]} {
+          set twin [[ord::get_db] findMaster $stem[dict get $slower $vt]]
+          if {$twin ne "NULL" && [$twin getWidth] == [[$inst getMaster] getWidth]} {
+            $inst swapMaster $twin
+            lappend swapped [$inst getName]
+            incr changed
+          }
+        }
+        break
+      }
+    }
+    puts "eco: hold round $round, [llength $ends] endpoints below 0, $changed cells slowed"
+    if {!$changed} {
+      break
+    }
+  }
+  return $swapped
+}
+set slowed [vt_slow_hold]
+puts "eco: $mode slowed [llength $slowed] cells for hold"
 
 # Legalise the new and widened cells only, leaving every other routed cell where the router found it
 # They keep one site from their neighbours, so that no routed pin loses its access.
