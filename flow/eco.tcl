@@ -83,8 +83,9 @@ if {$mode eq "func"} {
     -skip_buffer_removal -skip_pin_swap -repair_tns 100 -max_passes 5
 }
 
-# Hold: each path that misses outright slows its last cell before the endpoint to the next slower Vt twin (SLVT to
-# LVT, LVT to RVT), which keeps the footprint, for up to four rounds; a buffer would need the router. In shift the
+# Hold: each path that misses outright slows the last cell before its endpoint that has a slower Vt twin (SLVT to
+# LVT, LVT to RVT), which keeps the footprint, for up to four rounds; a buffer would need the router. The cells
+# nearest the endpoint are often RVT hold buffers already, which have none. In shift the
 # one miss of the closure layout was 0.7 ps at FF, from scan_in[7] through its port buffer.
 proc vt_slow_hold {} {
   set slower {SL L L R}
@@ -109,9 +110,9 @@ proc vt_slow_hold {} {
             $inst swapMaster $twin
             lappend swapped [$inst getName]
             incr changed
+            break
           }
         }
-        break
       }
     }
     puts "eco: hold round $round, [llength $ends] endpoints below 0, $changed cells slowed"
