@@ -70,9 +70,15 @@ proc vt_swap_slew {limit} {
   }
   return [lsort -unique $swapped]
 }
-global_route -start_incremental
+# Global routes are opened for incremental change only where cells are added. Opened for Vt swaps alone, their
+# close stripped the detailed wires of every net on a swapped cell (73 nets, three clock leaves among them) and
+# left them unrouted, since no net counted as touched.
+set trim [expr {$mode eq "func" && [info exists ::env(ECO_CLOCK_TRIM)] && $::env(ECO_CLOCK_TRIM)}]
+if {$trim} {
+  global_route -start_incremental
+}
 if {$mode eq "func"} {
-  if {[info exists ::env(ECO_CLOCK_TRIM)] && $::env(ECO_CLOCK_TRIM)} {
+  if {$trim} {
     source flow/clock_trim.tcl
   }
   set swapped [vt_swap_slew 288.0]
@@ -194,7 +200,9 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
+if {$trim} {
+  global_route -end_incremental
+}
 
 # Keep the global routes of the touched nets only, so that the detailed router routes those and leaves the rest
 # Every net of a routed database keeps its guides, and with them the router started the whole layout again.
@@ -211,6 +219,19 @@ if {[dict size $touched] > 0} {
     set markers [llength [regexp -all -inline {violation type:} [exec cat $reports/eco_${mode}_drc.rpt]]]
   }
   puts "eco: $mode reroute left $markers DRC markers"
+}
+
+# Stop if any signal net with two pins or more has no wire
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}
+      || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [$net getWire] ne "NULL"} {
+    continue
+  }
+  lappend unrouted [$net getName]
+}
+if {[llength $unrouted]} {
+  error "eco: [llength $unrouted] nets have no wires, first [lrange $unrouted 0 4]"
 }
 
 check_supplies
