@@ -18,6 +18,8 @@ Back-end trial on length 16 placement detailed route  -213.0 / -190.5 after CTS 
 *First full pass*                     GDS, signoff    -37.2 / -44.2   -260 / -781    -10.7   0         5,335  55,613, 7,962
 *Closure pass*                        route pass 1    -228.7 / +17.3  -1,490 total   -43.7   5         39,015 56,717, 8,043
 *Rebuild from the new placement*      route pass 0    -23.3 / +22.5   -35.8 total    -0.6    3         44,204 56,556, 8,028
+*Route trial, released placement*    GDS, signoff    +15.0 / +15.0   0 / 0          +6.1    0         0      not counted
+*Closure build*                       GDS             +68.5 / +17.6   0 / 0          +0.1    0         0      55,805, n/a
 ====================================  ==============  ==============  =============  ======  ========  =====  ================
 
 The cell area is that of the synthesised cells on the floorplan, and after the clock tree that of the repaired
@@ -25,5 +27,8 @@ database. In the clock-tree row, timing is that of the repaired tree with estima
 modes at FF, the overflow is that of the global route of the repaired tree, and the DRC count is the router's markers
 after its first pass. In the full-pass row, timing is routed and extracted (``make final``), hold is the worst of both
 modes at FF, and the DRC count is the capped router's markers. In the closure-pass row, timing is that of global routes after
-repair (``flow/route.tcl``, TNS of both clocks together, hold at FF), and the DRC count is the router's after its second pass (first pass in the rebuild row). ``runs/routed.png`` is its picture. ``runs/placed.png`` is the picture of the last placed
+repair (``flow/route.tcl``, TNS of both clocks together, hold at FF), and the DRC count is the router's after its second pass (first pass in the rebuild row). Both rows of ``runs/released_l16.rst`` give routed and extracted timing and the router's final count: the
+route trial's as the ECO's two-corner session read it (worst of both clocks), the closure build's one corner a session
+(``flow/timing.tcl``), with hold the worst of both modes (``shift`` at FF); its cell count is that after repair on global
+routes. ``runs/routed.png`` is its picture. ``runs/placed.png`` is the picture of the last placed
 run, written by ``flow/image.tcl`` and scaled to 800 pixels wide.

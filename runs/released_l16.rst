@@ -88,3 +88,83 @@ The committed script's earliest ``clk_core`` sinks are the write clocks of SRAMs
 ``u_fec_ready_synchronizer``; on ``clk_fec`` they are the queues' read-side registers (185 to 187 ps) against the
 latest SRAM read clock (261.3 ps, ``g_queue[5]``, which finds no earlier tree net within 40 um). With 0.8 ps left on
 ``clk_core``, the routed skew is the figure to watch.
+
+Closure build
+=============
+
+``make signoff`` at 12 threads from the released placement. The tree stages ran in a scratch folder from the
+build's own ``5_scan.odb`` at the same thread count and were copied into the build with their stamp (the make run
+that had started them was on the previous tree script). Global routes after repair read +12.0 ps of setup and
+-5.3 ps of hold (``g_queue[5]`` SRAM ``raddr_in[4]``), with no overflow. ``flow/detail_route.tcl``:
+
+=====  ============
+Pass   Markers
+=====  ============
+0      20,808
+1      3,806
+2      3,064
+3      142
+4      0
+=====  ============
+
+On the router's extraction, in the ECO's two-corner session: setup +17.6 ps (SS), hold +0.4 ps (FF) in ``func``, and
+hold -0.7 ps in ``shift`` (``scan_in[7]`` into ``u_registers/prbs_seed[6]_reg/SI``). ``scripts/clock_tree.tcl`` on
+the router's SPEF:
+
+==========  ======================  ======================  ======================
+Clock       SS insertion / skew     TT insertion / skew     FF insertion / skew
+==========  ======================  ======================  ======================
+clk_core    249.2 / 86.9 ps         195.8 / 71.8 ps         168.2 / 65.8 ps
+clk_fec     230.1 / 76.8 ps                                 163.9 / 60.2 ps
+==========  ======================  ======================  ======================
+
+The ``clk_core`` skew at SS is set by one synchroniser first stage (``u_fec_ready_synchronizer/metastable_reg``,
+162.2 ps early) and the SRAM write clocks (164 to 174 ps early) against 249.2 ps late; the tree's tenth percentile
+is 181 ps. The clock-pin slew of the registers at TT is at most 58.2 ps (``fec_hold[0]_reg``, limit 60); the SRAM
+read clocks of ``g_queue[0]`` and ``g_queue[5]`` are at 81.3 and 73.1 ps.
+
+ECO trials
+==========
+
+Each on the routed database, from its own extraction:
+
+1. ``repair_design`` with 10% margins (29 buffers in 25 slew nets), 3 hold buffers: the router's first pass left 917
+   markers, the next ones 120, 104, 89, 85 and 85, and in the following pass its memory grew to 49 GB and the kernel
+   killed it. The same on the route trial reached 26 minutes in its first pass before it was stopped.
+2. The clock trim (``flow/clock_trim.tcl``): 11 delay buffers ahead of nine sinks, then 215 hold buffers for the
+   SRAM write data that the later write clocks expose; killed in the same memory exhaustion, beside trial 1.
+3. Vt swaps only: 25 slew drivers to SLVT, after which no pin is over 288 ps on the same parasitics; no setup or hold
+   repair in ``func``. In ``shift`` one hold buffer was inserted: the router's first pass left 73 markers for those two
+   nets, and the run was stopped.
+4. Vt swaps for hold too (the last cell that has a slower twin), no router run. The timing reports of that build,
+   one corner a session as sign-off reads them, found the ``shift`` hold at ``scan_in[7]`` at -33.8 ps (SS), -34.5 ps
+   (TT) and -33.7 ps (FF), and in ``func`` -3.1 ps (TT) and -7.9 ps (FF) on ``pclk``: the two-corner session had
+   read -0.7 ps. ``scripts/clock_tree.tcl`` then refused the final SPEF: six tree drivers had no parasitics. The
+   ECO's incremental global route, opened and closed around the swaps, had stripped the wires of 73 nets (three
+   ``clk_core`` leaves among them), and since no net counted as touched the router never ran. The stage now opens
+   global routes only with the clock trim and fails on any net of two pins or more without wires; that check failed
+   on the broken database (75 nets) and passed on the routed one.
+
+Why the ECO router stalls is not found. On a clean routed layout its first pass reports hundreds of markers for a
+few changed nets; the guides cleared from every untouched net, which leave the router unable to move those nets'
+wires, are the first suspect.
+
+Closure build after the ECO
+===========================
+
+Commit ``be9efad``: in ``func`` the ECO swapped 25 slew drivers to SLVT and changed nothing else; in ``shift`` it
+slowed one cell for the 0.7 ps that its two-corner session read at ``scan_in[7]``. No net was rerouted, and every net
+kept its wires. ``flow/timing.tcl``, one corner a session, on the final SPEF (worst slack in ps, no endpoint failing):
+
+======  ======  ==============  ===============  ==============  ================
+Mode    Corner  clk_core setup  clk_fec setup    hold, worst     of
+======  ======  ==============  ===============  ==============  ================
+func    SS      +68.5           +17.6            +24.4           clk_core
+func    TT      +233.4          +270.8           +12.3           clk_core
+func    FF      +304.0          +309.6           +0.4            clk_fec
+shift   SS      +4,071.0 (scan_clk)              +19.9           scan_clk
+shift   TT      +4,272.2                         +7.8            scan_clk
+shift   FF      +4,379.2                         +0.1            scan_clk
+======  ======  ==============  ===============  ==============  ================
+
+``pclk`` setup is at least +4,531.5 ps and its hold at least +8.4 ps (FF). The routed picture is ``runs/routed.png``.
