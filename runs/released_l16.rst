@@ -168,3 +168,7 @@ shift   FF      +4,379.2                         +0.1            scan_clk
 ======  ======  ==============  ===============  ==============  ================
 
 ``pclk`` setup is at least +4,531.5 ps and its hold at least +8.4 ps (FF). The routed picture is ``runs/routed.png``.
+
+The ``rx_*`` paths' own hold slack on the final SPEF (``report_checks -from [get_ports rx_*] -path_delay min``, one
+corner a session, ``func``): +13.3 ps at FF (``u_lanes/g_lane[3].u_input/data[6]_reg/D``) and +28.2 ps at TT
+(``g_lane[3].u_input/data[33]_reg/D``). This settles the second review's case 4.

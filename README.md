@@ -17,9 +17,11 @@ SRAMs as mirrored pairs around two channels in the east half.
 ## Status
 
 Not signed off. The closure build (commit `be9efad`, `make signoff` at 12 threads in `build/`, record
-`runs/released_l16.rst`) is routed clean and its GDS written; its sign-off run had not finished at this landing, so
-the last whole sign-off run is still that of the first full pass (`runs/full_l16.rst`, commit `e721602`: SIGNOFF
-FAIL, 21 checks passed and 7 failed). Every open item stands in `signoff/pending` with its best figure.
+`runs/released_l16.rst`) is routed clean and its GDS written. Its sign-off run (`make signoff`) had not finished at this landing: by then
+lock, size, placement, structure, design, crossings, macros, equiv and bench had passed, and grid and lvs found
+nothing under their pending rows, which are now removed. The last whole sign-off run is still that of the first full
+pass (`runs/full_l16.rst`, commit `e721602`: SIGNOFF FAIL, 21 checks passed and 7 failed). Every open item stands in
+`signoff/pending` with its best figure.
 
 What closed in this pass, and why:
 
@@ -67,12 +69,14 @@ grid, routing, drc, lvs and slack checks found nothing under their pending rows,
 corners, constraints, coverage, bench and mutants passed, and structure, equiv, rtl, gatesim and power failed on the
 port-name loops that `flow/finish.tcl` now removes. Its electrical check found 31 pins over 320 ps of slew, which the
 ECO's swaps now cover, and its clocks check found one register clock pin at 60.8 ps of slew at TT (at most 60). The
-closure build's figure for that pin is 58.2 ps at TT on the router's SPEF.
+closure build's figure for that pin is 58.2 ps at TT on the router's SPEF. The `rx_*` inputs' own routed hold
+slack is +13.3 ps at FF and +28.2 ps at TT, which settles the second review's case 4.
 
 Open, with the cause:
 
-1. The sign-off run of the closure build had not finished at this landing; `signoff/pending` keeps every row that
-   only it can clear.
+1. The rest of the closure build's sign-off run (ir, routing, drc, slack, electrical, clocks, gatesim, power,
+   mutants, record) had not finished at this landing; `signoff/pending` keeps every row that only it can clear, and
+   `runs/signoff.csv` still holds the first full pass's figures, which the record check compares.
 2. `clk_core` skew 86.9 ps at SS routed (limit 80): one synchroniser first stage and the SRAM write clocks arrive
    early. `flow/clock_trim.tcl` (`ECO_CLOCK_TRIM=1`) delays them, but its buffers need the ECO router.
 3. The ECO router: on a clean routed layout its first pass reports 73 to 917 markers for changes of 2 to 61 nets, and
