@@ -136,9 +136,9 @@ ci:
 # Back end: scan chains, clock trees, routing, GDS and sign-off
 INPUTS_SCAN := $(SETUP) flow/scan_chains.tcl $(SDC_FUNC)
 INPUTS_CTS := $(SETUP) flow/corner.tcl flow/corners.tcl flow/cts.tcl flow/cts_repair.tcl flow/shift_repair.tcl flow/timing.tcl scripts/clock_tree.tcl $(SDC_FUNC) $(SDC_SHIFT)
-INPUTS_ROUTE := $(SETUP) flow/corners.tcl flow/route.tcl $(SDC_FUNC)
+INPUTS_ROUTE := $(SETUP) flow/corners.tcl flow/route.tcl flow/clock_trim.tcl $(SDC_FUNC)
 INPUTS_DETAIL := $(SETUP) flow/detail_route.tcl
-INPUTS_ECO := $(SETUP) flow/corners.tcl flow/extract.tcl flow/eco.tcl flow/clock_trim.tcl flow/eco_round.sh flow/finish.tcl $(SDC_FUNC) $(SDC_SHIFT)
+INPUTS_ECO := $(SETUP) flow/corners.tcl flow/extract.tcl flow/eco.tcl flow/eco_round.sh flow/finish.tcl $(SDC_FUNC) $(SDC_SHIFT)
 INPUTS_FINAL := $(SETUP) flow/corner.tcl flow/timing.tcl flow/image_routed.tcl scripts/clock_tree.tcl $(SDC_FUNC) $(SDC_SHIFT)
 INPUTS_GDS := flow/gds.py
 KLAYOUT ?= klayout
@@ -225,7 +225,7 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.stamp $(BUILD)/6_final.odb
 
 # The whole flow, then every sign-off check on its results
 signoff: $(BUILD)/6_final.gds $(BUILD)/reports/routed.png
-	signoff run signoff/deframer.toml -D build=$(BUILD)
+	signoff run signoff/deframer.toml -D build=$(BUILD) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory own-checks XCHECK_NETLIST=$(BUILD)/6_final.v CELL_MIX_DATABASE=$(BUILD)/6_final.odb \
 	  CLOCK_TREE_DATABASE=$(BUILD)/6_final.odb CLOCK_TREE_SPEF=$(BUILD)/6_final.spef
 
