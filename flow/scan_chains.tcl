@@ -84,12 +84,18 @@ dict for {domain numbers} $chain_plan {
     set last [expr {($part + 1) * $count / $parts - 1}]
     set order [lmap member [serpentine [lrange $members $first $last]] {lindex $member 0}]
 
-    # Move the last flop that is neither a synchroniser first stage nor a bridge's holding register to the end
+    # Move the last flop that the RTL resets to the end
     # A chain that ends on a metastable flop would carry an unsynchronised level to scan_out, and one that ends on
-    # a holding register, which the RTL leaves out of reset, leaves scan_out unknown after reset.
+    # a register that the RTL leaves out of reset leaves scan_out unknown after reset: on the closure build the
+    # queues' word registers (write_data, word) did so in the netlist's four-state simulation. Queue pointers,
+    # the bridges' configuration and the register file's wait counter are reset, and each chain holds some.
     set end [expr {[llength $order] - 1}]
-    while {[regexp {metastable|^u_(core|fec)_bridge/read_data} [[lindex $order $end] getName]]} {
+    while {$end > 0 && ![regexp {(write|read|commit)_pointer\\\[|configuration\\\[|wait_count\\\[} \
+                           [[lindex $order $end] getName]]} {
       incr end -1
+    }
+    if {$end == 0} {
+      error "scan: chain $chain holds no register that the RTL resets"
     }
     set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
     dict set chains $chain [list $domain $order]
