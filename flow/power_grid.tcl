@@ -29,17 +29,20 @@ set mesh_pitch 12.5
 set mesh_offset [expr {fmod(12.5 - 3.125 - $core_left, $mesh_pitch)}]
 
 # Core grid
-# The mesh on M8 and M9 spreads the bump current, most of which the SRAMs draw. M5 to M7 carry only the logic's
-# current, so they stay narrow and sparse to leave room for signals. M7 runs under the M9 straps of each bump column.
+# The mesh on M8 and M9 spreads the bump current, most of which the SRAMs draw. M5 and M6 follow the platform's
+# own grid (5.4 um), and M7 runs under the M9 straps of each bump column.
+# With M5 and M6 every 10.8 um (0.12 and 0.16 um wide) and M7 every 25 um, the closure build dropped 5.3% on VDD and
+# 5.8% on VSS in sign-off at 116 mW, against 3%. Its routed layout left M5 to M7 at 27%, 17% and 6% of their
+# tracks, and a study on it with M5, M6 and M7 lossless in turn took 1.6, 1.5 and 0.9 points off VDD's drop.
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 10.8 -offset 0.3 -snap_to_grid
-add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 0.6 -pitch 10.8 -offset 0.5 -snap_to_grid
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing [expr {$mesh_pitch / 2 - 0.288}] -pitch 25.0 \
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 5.4 -offset 0.3 -snap_to_grid
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.6 -pitch 5.4 -offset 0.5 -snap_to_grid
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$mesh_pitch / 2 - 0.544}] -pitch $mesh_pitch \
   -offset $mesh_offset -snap_to_grid
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 4.0 -spacing [expr {$mesh_pitch / 2 - 4.0}] -pitch $mesh_pitch \
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.4 -pitch 4.8 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 5.5 -spacing [expr {$mesh_pitch / 2 - 5.5}] -pitch $mesh_pitch \
   -offset $mesh_offset
 
 # Via spacing on V6 and V8 needs wider cut pitches than pdngen's default arrays.
@@ -55,9 +58,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # them straight up to the M8 mesh, which keeps M6 over the macro free for the signals that cross it. The grid has no
 # halo, because the core straps that a halo cuts leave a channel between the SRAM rows that pdngen cannot repair.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {0 0 0 0}
-add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 1.874 -pitch 4.18 -offset 0.3 -snap_to_grid
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.829 -pitch 2.09 -offset 0.3 -snap_to_grid
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 
 pdngen
 check_power_grid -net VDD
