@@ -1,13 +1,17 @@
-# Clock skew trim on the routed trees, sourced by flow/eco.tcl in func with the extracted parasitics loaded
+# Clock skew trim on the global routes, sourced by flow/route.tcl inside an incremental global route
 # Skew counts each tree's latest late arrival against its earliest early one, SRAM clock pins included, at SS with
-# the SDC's derates. On the routed layout of commit 8606235 a few sinks stood apart at the early end: on clk_core the
+# the SDC's derates. On the routed layout of commit be9efad a few sinks stood apart at the early end: on clk_core the
 # synchroniser u_fec_ready_synchronizer/metastable_reg and the SRAM write clocks, 7 to 19 ps before the tree's tenth
-# percentile (86.9 ps of skew), and on clk_fec the register fec_hold[0], 14 ps before the next one. Each sink whose early arrival lies more
-# than $trim_window ps before its tree's latest gets BUFx2 delay buffers ahead of it: at a register's clock pin, or
-# ahead of an SRAM clock pin's own hookup buffer, which drives the pin's 25 fF, one for each $trim_step ps of the
-# excess. The new cells and the nets that they split are legalised and routed again with the rest of the stage's
-# changes, and the timing repairs that follow see them.
-set trim_window 72.0
+# percentile (86.9 ps of skew on the extracted layout against 79.2 ps estimated after the tree), and on clk_fec the
+# register fec_hold[0], 14 ps before the next one. The trim was first written for the ECO stage, whose router could
+# not finish an incremental route on that layout, so it now runs on the global routes, ahead of the timing repairs
+# and of detailed routing. Each sink whose early arrival on the global routes' parasitics lies more than
+# $trim_window ps before its tree's latest gets BUFx2 delay buffers ahead of it: at a register's clock pin, or ahead
+# of an SRAM clock pin's own hookup buffer, which drives the pin's 25 fF, one for each $trim_step ps of the excess.
+# The window: on the closure build the clk_core registers' early arrivals on the global routes lay 30.4 ps later
+# than on the extracted layout (2.6 ps standard deviation, 23 to 37 ps), and the tree's spread 2.4 ps narrower
+# (84.6 against 87.0 ps), so a window of 70 ps leaves the extracted trees about 73 ps, under the 80 ps limit.
+set trim_window 70.0
 set trim_step 12.0
 set trim_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
 set trim_count 0

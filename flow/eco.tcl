@@ -44,8 +44,8 @@ set places [cell_places]
 # The router's incremental passes on this layout stalled near 85 markers, and its memory then grew past the
 # machine's 47 GB (killed twice, with 29 slew buffers and 3 hold buffers to route, and with the clock trim's 11
 # delay buffers and 215 hold buffers). So by default the stage changes only what keeps every pin's shape: Vt swaps
-# for slew, setup and hold. ECO_CLOCK_TRIM=1 adds the clock trim
-# (flow/clock_trim.tcl), whose delay buffers need the router.
+# for slew, setup and hold. The clock trim (flow/clock_trim.tcl), whose delay buffers need the router, runs on the
+# global routes instead.
 # Slew: the extracted wires load some drivers beyond the estimates. On the released route trial 31 pins (lane
 # outputs that an INVx1 drives to all eight packers, about 75 um) were over the SDC's 320 ps at SS, by up to 43 ps.
 # Each driver of a pin over 288 ps (a 10% margin) becomes its SLVT twin, which has the same footprint.
@@ -70,17 +70,7 @@ proc vt_swap_slew {limit} {
   }
   return [lsort -unique $swapped]
 }
-# Global routes are opened for incremental change only where cells are added. Opened for Vt swaps alone, their
-# close stripped the detailed wires of every net on a swapped cell (73 nets, three clock leaves among them) and
-# left them unrouted, since no net counted as touched.
-set trim [expr {$mode eq "func" && [info exists ::env(ECO_CLOCK_TRIM)] && $::env(ECO_CLOCK_TRIM)}]
-if {$trim} {
-  global_route -start_incremental
-}
 if {$mode eq "func"} {
-  if {$trim} {
-    source flow/clock_trim.tcl
-  }
   set swapped [vt_swap_slew 288.0]
   puts "eco: func swapped [llength $swapped] slew drivers to SLVT"
   set swapped [vt_swap_slew 288.0]
@@ -199,9 +189,6 @@ dict for {name net} $touched {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-}
-if {$trim} {
-  global_route -end_incremental
 }
 
 # Keep the global routes of the touched nets only, so that the detailed router routes those and leaves the rest

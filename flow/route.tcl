@@ -26,6 +26,17 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
 
+# Delay the clock sinks that the global routes' parasitics show as early, ahead of the timing repairs
+# The design is then routed globally again from scratch, with the parasitics estimated from placement meanwhile:
+# with the global routes' estimate left standing over the new cells, both an incremental and a full global route
+# stopped with EST-0104 (inconsistent parasitics state).
+source flow/clock_trim.tcl
+join_regions
+detailed_placement
+estimate_parasitics -placement
+global_route -congestion_iterations 5 -allow_congestion
+estimate_parasitics -global_routing
+
 # Repair slew and capacitance, then setup at SS and hold at FF, on the global routes' parasitics
 # The margins cover what the routed and extracted layout lost against global routes on the first full pass.
 repair_design -slew_margin 10 -cap_margin 10
