@@ -29,11 +29,12 @@ set mesh_pitch 12.5
 set mesh_offset [expr {fmod(12.5 - 3.125 - $core_left, $mesh_pitch)}]
 
 # Core grid
-# The mesh on M8 and M9 spreads the bump current, most of which the SRAMs draw. M5 and M6 follow the platform's
-# own grid (5.4 um), and M7 runs under the M9 straps of each bump column.
-# With M5 and M6 every 10.8 um (0.12 and 0.16 um wide) and M7 every 25 um, the closure build dropped 5.3% on VDD and
-# 5.8% on VSS in sign-off at 116 mW, against 3%. Its routed layout left M5 to M7 at 27%, 17% and 6% of their
-# tracks, and a study on it with M5, M6 and M7 lossless in turn took 1.6, 1.5 and 0.9 points off VDD's drop.
+# The mesh on M8 and M9 spreads the bump current, most of which the SRAMs draw, and its straps are as wide as the
+# layers allow beside each other. M5 and M6 follow the platform's own grid (5.4 um), and M7 runs under the M9
+# straps of each bump column.
+# With M5 and M6 every 10.8 um (0.12 and 0.16 um wide), M7 every 25 um and a thinner mesh, the closure build dropped
+# 5.3% on VDD and 5.8% on VSS in sign-off at 116 mW, against 3%. Its routed layout left M5 to M7 at 27%, 17% and 6%
+# of their tracks, and a study on it with M5, M6 and M7 lossless in turn took 1.6, 1.5 and 0.9 points off VDD's drop.
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -54,9 +55,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid
-# Each SRAM draws about 6 mA through its M4 pins. Two strap pairs on M5 cross the pins, and short via stacks take
-# them straight up to the M8 mesh, which keeps M6 over the macro free for the signals that cross it. The grid has no
-# halo, because the core straps that a halo cuts leave a channel between the SRAM rows that pdngen cannot repair.
+# Sign-off gives each SRAM 9.2 mW (its Liberty's 6.2 mW and 3 mW more), 13 mA through its M4 pins. Four strap pairs
+# on M5 cross the pins, and via stacks of up to six rows take them straight up to the M8 mesh, which keeps M6 over
+# the macro free for the signals that cross it. With two pairs and two rows the stacks alone cost 0.9 points of
+# drop. The grid has no halo, because the core straps that a halo cuts leave a channel between the SRAM rows that
+# pdngen cannot repair.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {0 0 0 0}
 add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.829 -pitch 2.09 -offset 0.3 -snap_to_grid
 add_pdn_connect -grid sram -layers {M4 M5}
