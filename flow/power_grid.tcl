@@ -30,7 +30,8 @@ set mesh_offset [expr {fmod(12.5 - 3.125 - $core_left, $mesh_pitch)}]
 
 # Core grid
 # The mesh on M8 and M9 spreads the bump current, most of which the SRAMs draw, and its straps are as wide as the
-# layers allow beside each other. M5 and M6 follow the platform's own grid (5.4 um), and M7 runs under the M9
+# layers allow: 2 um on M8 (the LEF's maximum) and 4 um on M9, since the kit's deck flags anything wider there
+# (M9.W.5, found on 5.5 um straps). M5 and M6 follow the platform's own grid (5.4 um), and M7 runs under the M9
 # straps of each bump column.
 # With M5 and M6 every 10.8 um (0.12 and 0.16 um wide), M7 every 25 um and a thinner mesh, the closure build dropped
 # 5.3% on VDD and 5.8% on VSS in sign-off at 116 mW, against 3%. Its routed layout left M5 to M7 at 27%, 17% and 6%
@@ -43,7 +44,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.6 -pitch 5.4 -offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$mesh_pitch / 2 - 0.544}] -pitch $mesh_pitch \
   -offset $mesh_offset -snap_to_grid
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.4 -pitch 4.8 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 5.5 -spacing [expr {$mesh_pitch / 2 - 5.5}] -pitch $mesh_pitch \
+add_pdn_stripe -grid core -layer M9 -width 4.0 -spacing [expr {$mesh_pitch / 2 - 4.0}] -pitch $mesh_pitch \
   -offset $mesh_offset
 
 # Via spacing on V6 and V8 needs wider cut pitches than pdngen's default arrays.
