@@ -16,11 +16,14 @@ puts "shift: before repair"
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+
 # Delay each chain's scan input by one buffer after its port buffer
 # The scan_in paths run from the south-edge pins to the chains' first flops, and routed they lost more hold at FF
 # than the shared margin covers: with the clock trim in place, scan_in[7] ended at -3.5 ps while every other shift
 # endpoint kept its margin. An RVT buffer adds about 12 ps at FF, and shift setup has over 4 ns to spare. The
-# buffers are dont_touch, so that later repairs keep them.
+# buffers go in after the repair, since ahead of it the repair only added fewer hold buffers there (sign-off then
+# read -1.6 ps at scan_in[7]), and they are dont_touch, so that later repairs keep them.
 set block [ord::get_db_block]
 set scan_delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set scan_delays {}
@@ -49,12 +52,7 @@ join_regions
 foreach delay $scan_delays {
   $delay setDoNotTouch 1
 }
-detailed_placement
-estimate_parasitics -placement
 puts "shift: [llength $scan_delays] scan inputs delayed by one buffer"
-
-repair_timing -hold -hold_margin 8 -max_buffer_percent 10
-join_regions
 detailed_placement
 check_placement
 estimate_parasitics -placement
