@@ -7,10 +7,10 @@ M9), three functional clocks and a scan clock, 778 data pins on its north edge a
 signals use M1 to M7, and M8 and M9 carry its power mesh. The ports and their behaviour are specified in *Deframer
 interface*, and the design in *Receive deframer specification*.
 
-The block is not signed off yet. The figures below that depend on the layout come from the routed layout of the first
-full pass (the build of commit ``e721602``, whose record is *First full pass on the frozen outline*), which misses
-setup and hold and left routing markers. Each such table names that run in its caption and must be updated from the
-final run: ``make views`` and ``make clock-tree`` on the final database give them again.
+The block is not signed off yet. The figures below that depend on the layout come from routed layouts that are not
+the final one, and each table names its run in its caption. The skew, drop and scan tables come from closure build 2
+(commit ``7a6c802``, record *Closure pass 3*), the insertion and budget tables from the first full pass (commit
+``e721602``). ``make views`` and ``make clock-tree`` on the final database give them again.
 
 Clocks
 ======
@@ -56,8 +56,7 @@ Skew is measured by the project's clock-tree check (``make clock-tree``) at ever
 with the 5% derates and a ``BUFx4_ASAP7_75t_L`` driving each clock pin. The limit is 80 ps on ``clk_core`` and
 ``clk_fec``.
 
-.. list-table:: Clock skew and latest insertion, in ps, first full pass with its extracted parasitics (to be updated
-   from the final run)
+.. list-table:: Clock skew and latest insertion, in ps, closure build 2 with its extracted parasitics
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -66,20 +65,20 @@ with the 5% derates and a ``BUFx4_ASAP7_75t_L`` driving each clock pin. The limi
      - TT
      - FF
    * - ``clk_core``
-     - skew 79.3, insertion 275.7
-     - skew 67.1, insertion 216.1
-     - skew 61.1, insertion 184.6
+     - skew 69.3, insertion 249.6
+     - skew 58.3, insertion 195.6
+     - skew 53.6, insertion 167.7
    * - ``clk_fec``
-     - skew 97.9, insertion 254.0
-     - skew 84.3, insertion 205.1
-     - skew 77.1, insertion 179.8
+     - skew 55.8, insertion 219.6
+     - skew 45.4, insertion 173.3
+     - skew 43.8, insertion 151.3
    * - ``pclk``
-     - skew 27.0, insertion 124.0
-     - skew 21.8, insertion 95.8
-     - skew 19.1, insertion 80.8
+     - skew 29.4, insertion 123.3
+     - skew 23.3, insertion 94.9
+     - skew 20.7, insertion 80.5
 
-``clk_fec`` is over its skew limit at SS and TT in this run, between the merger's ``fec_data[23]`` register and the FEC
-bridge's ``read_data[7]`` register.
+The early sinks of both trees get delay buffers on the global routes (``flow/clock_trim.tcl``), which keeps them
+within 70 ps of each tree's latest sink there.
 
 Port budgets
 ============
@@ -183,22 +182,23 @@ Replace them with the chip's real bump map. The limit is a static drop of 3% per
 block, with each SRAM at 3 mW. The drop of your grid between the bumps and these straps adds to it, so the two levels
 must share the chip's budget.
 
-.. list-table:: Static IR drop per rail, first full pass (to be updated from the final run)
+.. list-table:: Static IR drop per rail, closure build 2
    :header-rows: 1
    :widths: 16 28 56
 
    * - Rail
      - Routed layout
-     - Estimate
+     - Note
    * - VDD
-     - not measured
-     - 1.87% on the placed design of an earlier floorplan, at TT with each SRAM at 3 mW
+     - 1.92% (13.5 mV)
+     - sign-off at TT, 116.6 mW, each SRAM at 9.2 mW (its Liberty's 6.2 mW and 3 mW more)
    * - VSS
-     - not measured
-     - 1.61% on the same placed design
+     - 1.70% (11.9 mV)
+     - the same run
 
-The sign-off drop analysis could not run on the first full pass, because eight buffers of the shift clock were left
-without a supply connection. The routed drop is therefore still open.
+Sign-off adds the 3 mW of the limits to each SRAM's own Liberty power, so the SRAMs draw 74 of the 116.6 mW there,
+against 24 mW at 3 mW each. That build had 5.5 um M9 straps, which the kit's deck refuses; a drop study of the same
+layout with the straps at 4 um, as the flow now draws them, read the same drop.
 
 Pins
 ====
@@ -215,7 +215,7 @@ The block has full scan in eight chains, each inside one clock domain, stitched 
 the flops are placed. Every scan flop (``SDFHx*``) has only a QN output, so the data inverts at each flop, and a chain
 of odd length returns its input inverted.
 
-.. list-table:: Scan chains, first full pass (to be updated from the final run)
+.. list-table:: Scan chains, closure build 2
    :header-rows: 1
    :widths: 10 16 14 20 20 20
 

@@ -19,7 +19,9 @@ Back-end trial on length 16 placement detailed route  -213.0 / -190.5 after CTS 
 *Closure pass*                        route pass 1    -228.7 / +17.3  -1,490 total   -43.7   5         39,015 56,717, 8,043
 *Rebuild from the new placement*      route pass 0    -23.3 / +22.5   -35.8 total    -0.6    3         44,204 56,556, 8,028
 *Route trial, released placement*    GDS, signoff    +15.0 / +15.0   0 / 0          +6.1    0         0      not counted
-*Closure build*                       GDS             +68.5 / +17.6   0 / 0          +0.1    0         0      55,805, n/a
+*Closure build*                       GDS, signoff    +68.5 / +17.6   0 / 0          +0.1    0         0      55,805, n/a
+*Clock trim test*                     GDS             +76.4 / +23.1   0 / 0          -3.5    0         0      not counted
+*Closure build 2*                     GDS, signoff    +31.3 / +22.0   0 / 0          +0.9    0         0      56,524, 8,015
 ====================================  ==============  ==============  =============  ======  ========  =====  ================
 
 The cell area is that of the synthesised cells on the floorplan, and after the clock tree that of the repaired
@@ -30,5 +32,7 @@ modes at FF, and the DRC count is the capped router's markers. In the closure-pa
 repair (``flow/route.tcl``, TNS of both clocks together, hold at FF), and the DRC count is the router's after its second pass (first pass in the rebuild row). Both rows of ``runs/released_l16.rst`` give routed and extracted timing and the router's final count: the
 route trial's as the ECO's two-corner session read it (worst of both clocks), the closure build's one corner a session
 (``flow/timing.tcl``), with hold the worst of both modes (``shift`` at FF); its cell count is that after repair on global
-routes. ``runs/routed.png`` is its picture. ``runs/placed.png`` is the picture of the last placed
+routes. The rows of ``runs/signoff_l16.rst`` (clock trim test, closure build 2) are read the same way, with their
+cells and area from the final database; the clock trim test's hold is that of ``shift`` at FF, which missed.
+``runs/routed.png`` is the picture of closure build 2. ``runs/placed.png`` is the picture of the last placed
 run, written by ``flow/image.tcl`` and scaled to 800 pixels wide.
