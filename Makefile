@@ -100,11 +100,14 @@ check-floorplan: $(CHECK_DATABASE)
 test-checks: $(BUILD)/4_gplace.odb
 	@for case in tests/cases/floorplan_*.tcl tests/cases/scan_*.tcl; do \
 	  log=$(BUILD)/logs/$$(basename $$case .tcl).log; \
+	  rule=$$(sed -n 's/^# Refused by: //p' $$case); \
+	  [ -n "$$rule" ] || { echo "$$case: names no rule that must refuse it"; exit 1; }; \
 	  if DATABASE=$(BUILD)/4_gplace.odb LEGALISE=1 CASE=$$case $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
 	      > $$log 2>&1; then \
 	    echo "$$case: accepted, but should be refused"; exit 1; \
 	  fi; \
-	  echo "$$case: refused, $$(grep -m1 '^FAIL' $$log)"; \
+	  grep -q "^FAIL .*$$rule" $$log || { echo "$$case: refused, but not by its rule ($$rule), log in $$log"; exit 1; }; \
+	  echo "$$case: refused, $$(grep -m1 "^FAIL .*$$rule" $$log)"; \
 	done
 
 clean:

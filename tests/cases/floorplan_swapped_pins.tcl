@@ -1,4 +1,5 @@
 # Receive pins out of order
+# Refused by: is out of order
 # Swap the first two data pins of subcarrier 0, which the floorplan check must refuse.
 set block [ord::get_db_block]
 set centres {}

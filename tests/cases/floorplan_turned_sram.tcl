@@ -1,4 +1,5 @@
 # SRAM turned away from its channel
+# Refused by: enters the halo of
 # Queue 0's SRAM stands in R0, so its pins face the lane strips rather than channel 0.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {

@@ -1,4 +1,5 @@
 # Flop without a scan twin
+# Refused by: which has no scan input
 # Put one register back on a DFFHQNx1, which the scan check must refuse. The new flop joins the fence group of
 # the flop that it replaces, since a flop outside its group is refused by the fence check first.
 set block [ord::get_db_block]
