@@ -46,6 +46,8 @@ What closed in this pass, and why:
   netlist's four-state simulation. Each chain now ends on a register that the RTL resets.
 - The closure build's earlier sign-off run passed routing, drc, slack, electrical, clocks, gatesim and power, so
   those pending rows are gone.
+- Bad cases. Each floorplan and scan case now names the rule that must refuse it, and `make test-checks` fails if
+  another rule refuses it instead. `scan_plain_flop` is refused by the scan-flop rule.
 
 The figures below are from closure build 2 unless the row names another run.
 
@@ -87,7 +89,7 @@ The mutant survivors are listed as weaknesses. Survivors 10, 11 and 106 need a 3
 2^26 or 2^16 frames, which takes 30 to 60 ms of simulated time, and sign-off's design check refuses a testbench that
 deposits state inside the design. Survivor 17 (lane 1's clock gate held open) changes no port: a disabled lane is held
 in reset, and nothing reads the registers that the extra edges reload. `make ci` (`.ci/run`) passed on a clean clone
-of commit `0d59ded` (the flow as it now stands) in 559 s, 4 passed and 0 failed.
+of commit `2b8d311` in 505 s, 4 passed and 0 failed.
 
 The RTL is frozen. Its last change is commit `25c823a`, and the freeze was declared with commit `0c9cd31`. The outline
 is fixed in `flow/floorplan.tcl` at 178.416 x 107.460 um (`die_area_um2` 19,172.6, a locked goal), 5:3 with the long
