@@ -38,8 +38,12 @@ global_route -congestion_iterations 5 -allow_congestion
 estimate_parasitics -global_routing
 
 # Repair slew and capacitance, then setup at SS and hold at FF, on the global routes' parasitics
-# The margins cover what the routed and extracted layout lost against global routes on the first full pass.
-repair_design -slew_margin 10 -cap_margin 10
+# The margins cover what the routed and extracted layout lost against global routes. At 10% the release
+# candidate's extracted wires still put 31 pins over 288 ps at SS, which the ECO stage's Vt swaps mend, and one
+# over the SDC's 320 ps: 327 ps at a NOR2 input 100 um from the SDFHx1 that drives it, already SLVT, whose wire the
+# global routes had estimated at least 13% lighter. Wider drivers have other footprints, which the ECO stage cannot
+# place without the router, so the margin is 20% here.
+repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 4

@@ -27,7 +27,7 @@ view_mode = $(word 1,$(subst _, ,$(1)))
 view_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(word 2,$(subst _, ,$(1))))))
 view_sdc = $(if $(filter shift,$(call view_mode,$(1))),$(SDC_SHIFT),$(SDC_FUNC))
 
-.PHONY: views check-views test-check-views pin-order
+.PHONY: views check-views test-check-views pin-order integration-tables
 views: $(VIEW_FILES)
 	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS_DIR)"
 
@@ -67,6 +67,11 @@ $(VIEWS_DIR)/hold_buffers.txt: $(FINAL_ODB) scripts/cell_mix.tcl | $(VIEWS_DIR)
 # Regenerate the committed pin-order table from the final database
 pin-order: $(FINAL_ODB)
 	DATABASE=$(FINAL_ODB) OUTPUT=doc/pin_order.rst $(VIEW_SESSION) flow/pin_order.tcl
+
+# Print the insertion and port budget tables of the integration notes from the views, captioned with RUN
+RUN ?= the run of $(BUILD)
+integration-tables: $(VIEW_FILES)
+	VIEWS=$(VIEWS_DIR) RUN="$(RUN)" $(TCLSH) scripts/integration_tables.tcl
 
 # Hold the views to each other and to the RTL
 check-views: $(VIEW_FILES)
