@@ -7,10 +7,9 @@ M9), three functional clocks and a scan clock, 778 data pins on its north edge a
 signals use M1 to M7, and M8 and M9 carry its power mesh. The ports and their behaviour are specified in *Deframer
 interface*, and the design in *Receive deframer specification*.
 
-The block is not signed off yet. The figures below that depend on the layout come from routed layouts that are not
-the final one, and each table names its run in its caption. The skew, drop and scan tables come from closure build 2
-(commit ``7a6c802``, record *Closure pass 3*), the insertion and budget tables from the first full pass (commit
-``e721602``). ``make views`` and ``make clock-tree`` on the final database give them again.
+The block is signed off as release 1.0 (commit ``bc1970d``, record *Release 1.0*). The figures below that depend
+on the layout come from that release run, a clean build of the release commit, and each table names its run in its
+caption. ``make views``, ``make integration-tables`` and ``make clock-tree`` on the final database give them again.
 
 Clocks
 ======
@@ -21,8 +20,7 @@ Clocks
 block's registers. Your clock tree must therefore bring each clock to the neighbour's port registers at the block's
 mean insertion delay, within the skew that your own tree keeps.
 
-.. list-table:: Clock insertion at the block pins, earliest register / mean / latest register, in ps, first full pass
-   (to be updated from the final run)
+.. list-table:: Clock insertion at the block pins, earliest register / mean / latest register, in ps, release run
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -31,21 +29,21 @@ mean insertion delay, within the skew that your own tree keeps.
      - TT
      - FF
    * - ``clk_core``
-     - 195.1 / 212.8 / 250.6
-     - 149.1 / 163.5 / 198.0
-     - 124.6 / 137.6 / 170.5
+     - 175.6 / 192.8 / 220.5
+     - 135.5 / 149.3 / 174.2
+     - 114.1 / 126.3 / 150.4
    * - ``clk_fec``
-     - 144.5 / 164.5 / 222.0
-     - 115.5 / 132.1 / 183.6
-     - 100.5 / 115.5 / 163.5
+     - 157.2 / 173.7 / 194.6
+     - 125.6 / 138.2 / 156.0
+     - 107.4 / 119.6 / 138.4
    * - ``pclk``
-     - 92.7 / 101.0 / 108.5
-     - 71.8 / 78.8 / 85.0
-     - 60.7 / 67.2 / 72.6
+     - 92.4 / 101.4 / 110.5
+     - 71.3 / 79.0 / 86.1
+     - 60.1 / 67.2 / 73.9
    * - ``scan_clk`` (shift)
-     - 144.0 / 205.7 / 255.8
-     - 115.1 / 160.4 / 203.2
-     - 100.0 / 136.4 / 175.4
+     - 150.6 / 191.0 / 233.2
+     - 119.4 / 148.6 / 178.3
+     - 101.5 / 126.1 / 150.4
 
 The earliest and latest figures are the clock-tree paths of the timing models, without derates, for a rising edge with
 no driver on the clock pin. The mean is that of every register of the clock, midway between its early and late arrival
@@ -56,7 +54,7 @@ Skew is measured by the project's clock-tree check (``make clock-tree``) at ever
 with the 5% derates and a ``BUFx4_ASAP7_75t_L`` driving each clock pin. The limit is 80 ps on ``clk_core`` and
 ``clk_fec``.
 
-.. list-table:: Clock skew and latest insertion, in ps, closure build 2 with its extracted parasitics
+.. list-table:: Clock skew and latest insertion in func, in ps, release run with its extracted parasitics
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -65,17 +63,20 @@ with the 5% derates and a ``BUFx4_ASAP7_75t_L`` driving each clock pin. The limi
      - TT
      - FF
    * - ``clk_core``
-     - skew 69.3, insertion 249.6
-     - skew 58.3, insertion 195.6
-     - skew 53.6, insertion 167.7
+     - skew 66.2, insertion 246.2
+     - skew 55.1, insertion 192.2
+     - skew 50.1, insertion 164.1
    * - ``clk_fec``
-     - skew 55.8, insertion 219.6
-     - skew 45.4, insertion 173.3
-     - skew 43.8, insertion 151.3
+     - skew 56.5, insertion 221.6
+     - skew 45.5, insertion 174.2
+     - skew 43.9, insertion 152.1
    * - ``pclk``
-     - skew 29.4, insertion 123.3
-     - skew 23.3, insertion 94.9
-     - skew 20.7, insertion 80.5
+     - skew 29.0, insertion 123.1
+     - skew 23.3, insertion 95.1
+     - skew 20.8, insertion 80.8
+
+In shift at SS, the same check reads 67.5 ps of skew and 259.7 ps of insertion on the ``clk_core`` tree, and
+56.6 ps and 224.7 ps on the ``clk_fec`` tree.
 
 The early sinks of both trees get delay buffers on the global routes (``flow/clock_trim.tcl``), which keeps them
 within 70 ps of each tree's latest sink there.
@@ -90,8 +91,7 @@ constraints, the worst setup and hold slacks of the data and APB ports equal tho
 their driving cells. This was compared in ``func`` at SS on the first full pass, once on the database and once in
 OpenSTA from the hand-off netlist, parasitics and constraints alone.
 
-.. list-table:: Data port budgets as written in the hand-off constraints, in ps, first full pass (to be updated from
-   the final run)
+.. list-table:: Data port budgets as written in the hand-off constraints, in ps, release run
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -100,21 +100,21 @@ OpenSTA from the hand-off netlist, parasitics and constraints alone.
      - TT
      - FF
    * - ``rx_*`` input, ``-max`` (360 ps budget)
-     - 589.4
-     - 536.7
-     - 508.6
+     - 568.2
+     - 521.9
+     - 496.8
    * - ``rx_*`` input, ``-min`` (0 ps budget)
-     - 196.2
-     - 150.2
-     - 126.7
+     - 177.3
+     - 136.8
+     - 115.8
    * - ``fec_*`` output, ``-max`` (410 ps budget)
-     - 231.4
-     - 267.2
-     - 285.4
+     - 222.2
+     - 260.8
+     - 281.3
    * - ``fec_*`` output, ``-min`` (0 ps budget)
-     - -150.4
-     - -121.3
-     - -106.3
+     - -159.6
+     - -127.3
+     - -110.3
 
 The hand-off constraints carry no driving cell. The project constraints drive every input with a
 ``BUFx4_ASAP7_75t_L`` and load every output with 4 fF, and you must time your own drivers at the top level.
@@ -182,7 +182,7 @@ Replace them with the chip's real bump map. The limit is a static drop of 3% per
 block, with each SRAM at 3 mW. The drop of your grid between the bumps and these straps adds to it, so the two levels
 must share the chip's budget.
 
-.. list-table:: Static IR drop per rail, closure build 2
+.. list-table:: Static IR drop per rail, release run
    :header-rows: 1
    :widths: 16 28 56
 
@@ -190,15 +190,15 @@ must share the chip's budget.
      - Routed layout
      - Note
    * - VDD
-     - 1.92% (13.5 mV)
-     - sign-off at TT, 116.6 mW, each SRAM at 9.2 mW (its Liberty's 6.2 mW and 3 mW more)
+     - 2.35% (16.4 mV)
+     - sign-off at TT, 116.6 mW, each SRAM at 9.2 mW (its Liberty's 6.2 mW and 3 mW more); worst at the SRAM of
+       queue 7
    * - VSS
-     - 1.70% (11.9 mV)
+     - 2.02% (14.1 mV)
      - the same run
 
-Sign-off adds the 3 mW of the limits to each SRAM's own Liberty power, so the SRAMs draw 74 of the 116.6 mW there,
-against 24 mW at 3 mW each. That build had 5.5 um M9 straps, which the kit's deck refuses; a drop study of the same
-layout with the straps at 4 um, as the flow now draws them, read the same drop.
+Sign-off adds the 3 mW of the limits to each SRAM's own Liberty power, so the SRAMs draw 73.4 of the 116.6 mW there,
+against 24 mW at 3 mW each.
 
 Pins
 ====
@@ -206,7 +206,8 @@ Pins
 The pins lie on M5 at the die edge. The 392 ``rx`` pins fill the west half of the north edge in the carrier-recovery
 block's order, and the 386 ``fec`` pins the east half in the FEC decoder's lane order. APB, clocks, resets and scan are
 on the south edge. *Deframer pin order* gives every pin with its edge, layer and position, in order along each edge. It
-is generated from the final database (``make pin-order``) and is now that of the first full pass.
+is generated from the final database (``make pin-order``), and the release run's database gives the committed
+table unchanged.
 
 Scan
 ====
@@ -215,7 +216,7 @@ The block has full scan in eight chains, each inside one clock domain, stitched 
 the flops are placed. Every scan flop (``SDFHx*``) has only a QN output, so the data inverts at each flop, and a chain
 of odd length returns its input inverted.
 
-.. list-table:: Scan chains, closure build 2
+.. list-table:: Scan chains, release run
    :header-rows: 1
    :widths: 10 16 14 20 20 20
 

@@ -22,6 +22,8 @@ Back-end trial on length 16 placement detailed route  -213.0 / -190.5 after CTS 
 *Closure build*                       GDS, signoff    +68.5 / +17.6   0 / 0          +0.1    0         0      55,805, n/a
 *Clock trim test*                     GDS             +76.4 / +23.1   0 / 0          -3.5    0         0      not counted
 *Closure build 2*                     GDS, signoff    +31.3 / +22.0   0 / 0          +0.9    0         0      56,524, 8,015
+*Release candidate 1*                 GDS, signoff    +25.2 / +18.4   0 / 0          +4.3    0         0      56,525, 8,015
+*Release 1.0*                         GDS, signoff    +57.0 / +14.1   0 / 0          +2.4    0         0      56,575, 8,022
 ====================================  ==============  ==============  =============  ======  ========  =====  ================
 
 The cell area is that of the synthesised cells on the floorplan, and after the clock tree that of the repaired
@@ -33,6 +35,7 @@ repair (``flow/route.tcl``, TNS of both clocks together, hold at FF), and the DR
 route trial's as the ECO's two-corner session read it (worst of both clocks), the closure build's one corner a session
 (``flow/timing.tcl``), with hold the worst of both modes (``shift`` at FF); its cell count is that after repair on global
 routes. The rows of ``runs/signoff_l16.rst`` (clock trim test, closure build 2) are read the same way, with their
-cells and area from the final database; the clock trim test's hold is that of ``shift`` at FF, which missed.
-``runs/routed.png`` is the picture of closure build 2. ``runs/placed.png`` is the picture of the last placed
+cells and area from the final database; the clock trim test's hold is that of ``shift`` at FF, which missed. The rows of
+``runs/release_1_0.rst`` are read the same way; sign-off read their worst hold (``shift`` at FF) at +3.6 and +1.1 ps.
+``runs/routed.png`` is the picture of the release 1.0 run. ``runs/placed.png`` is the picture of the last placed
 run, written by ``flow/image.tcl`` and scaled to 800 pixels wide.
