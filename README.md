@@ -56,7 +56,7 @@ What the last pass changed, and why (`runs/release_1_0.rst`):
   pin, 327 ps against 320 at a `NOR2x1` 100 um from an SLVT `SDFHx1`, which the ECO stage cannot widen without the
   router.
 
-Open, with the cause:
+Open weaknesses, with the cause (none of them fails a check):
 
 1. The ECO router stalls on a clean routed layout (hundreds of markers for a few changed nets, then out of memory),
    so the ECO stage makes only Vt swaps, and the clock trim runs on the global routes. Its cause is not found.
@@ -67,6 +67,10 @@ Open, with the cause:
 4. The SRAM has one typical view. Its paths, its share of the skew, power and drop are estimates (see
    `doc/integration.rst`, Estimates).
 5. The views hold one SPEF for every corner, because the kit has one set of extraction rules.
+6. `drc` runs the deck on a draw of 40 of the die's 198 windows. Three more draws (`--seed 1`, `2`, `3`) passed on the
+   release layout; which windows the four draws covered together is not known.
+7. The release clone has no locked limits beside it, so its `lock` check reads N/A, as in CI; `signoff lock` in the
+   working checkout passed with the same limits file.
 
 The mutant survivors are listed as weaknesses. Survivors 10, 11 and 106 need a 32-bit counter's upper half to reach
 2^26 or 2^16 frames, which takes 30 to 60 ms of simulated time, and sign-off's design check refuses a testbench that
