@@ -115,12 +115,14 @@ clean:
 
 FORCE:
 
-# Continuous integration: the function checks run beside the flow, then the early sign-off and the own checks
+# Continuous integration: the function checks of the release and of the ECO's patched copy run beside the flow,
+# then the early sign-off and the own checks
 CI_OUT := build/signoff
 ci:
 	@mkdir -p $(CI_OUT) build/ci
 	@( signoff run signoff/deframer.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function -j 6 \
 	    > build/ci/function.log 2>&1; echo $$? > build/ci/function.status ) & \
+	( $(MAKE) --no-print-directory eco-ci > build/ci/eco.log 2>&1; echo $$? > build/ci/eco.status ) & \
 	status=0; \
 	$(MAKE) --no-print-directory ci-flow THREADS=8 > build/ci/flow.log 2>&1; echo $$? > build/ci/flow.status; \
 	$(MAKE) --no-print-directory test-checks THREADS=8 > build/ci/test_checks.log 2>&1; echo $$? > build/ci/test_checks.status; \
@@ -128,7 +130,7 @@ ci:
 	    > build/ci/early.log 2>&1; echo $$? > build/ci/early.status; \
 	wait; \
 	passed=0; failed=0; \
-	for step in function flow test_checks early; do \
+	for step in function eco flow test_checks early; do \
 	  echo "=== $$step"; tail -25 build/ci/$$step.log; \
 	  if [ "$$(cat build/ci/$$step.status)" = 0 ]; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
 	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
@@ -235,3 +237,4 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/reports/routed.png
 # The project's own checks
 include scripts/checks.mk
 include flow/views.mk
+include eco/eco.mk

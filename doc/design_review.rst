@@ -162,3 +162,46 @@ Second review
      - A queue takes part only while its source lane is writing, through the synchronised ``queue_active``, and the
        merger realigns when a lane joins or leaves.
      - ``+test=config``, which enables a dead eighth lane while seven run
+
+ECO 1 review
+============
+
+The lock-lost bit of ECO 1 (``eco/lock_lost.patch``) was reviewed from the requirements and the patched RTL and
+documents alone, case by case in simulation of the patched RTL. The documents in the patch carry the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A locked lane is disabled and cleared by two writes that share one transfer, because an earlier transfer is in
+       flight. The clear acts in the cycle in which the domain loads the transfer, the lane leaves LOCKED one cycle
+       later, and the bit reads 1. The interface document gave no outcome.
+     - medium
+     - The outcome is given under Requests that meet, with the way to start from zero (write ``CLEAR`` after
+       ``STATUS`` bit 8 returns to 0).
+     - ``+test=errors,lock_lost`` on lane 7
+   * - E2
+     - Each new flop adds one inversion to its chain. Chains 1 and 3 turn from not inverted to inverted, and the
+       longest chain grows from 1,362 to 1,365 flops, against the release's integration notes.
+     - medium
+     - The integration notes give the chains of release 1.1 (section Release 1.1).
+     - ``make eco-own-checks`` (scan flush at the new lengths, from the ECO's chain report)
+   * - E3
+     - The specification said that the extra gated edge of a clear on a disabled lane changes nothing else. It also
+       loads the lane's data registers that have no reset.
+     - low
+     - Reworded. Nothing reads those registers while the lane keeps no symbol.
+     - ``+test=errors,lock_lost`` (clear of disabled lane 2)
+   * - E4
+     - ``CLEAR`` bit s also clears the counters, so a clear written to harvest them erases a loss that no poll has
+       seen yet.
+     - low
+     - No separate clear bit, because the register map clears the bit with the lane's counters. The interface
+       document says to read ``LANE_STATUS[s]`` before clearing.
+     - none, a documented limit

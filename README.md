@@ -29,7 +29,7 @@ The figures below are from that run.
 | Payload delivered at `fec_data` | at least 34.3 Gsymbol/s | 34.326 | `signoff run`, bench `+test=workload` |
 | Input pin to SRAM write | at most 7 `clk_core` cycles | 6 | bench, every payload symbol of every run |
 | SRAM read to output pin | at most 5 `clk_fec` cycles | 2 | bench, every delivered word |
-| Standard cells | about 50,000 | 56,575 (8,022 um2) | `scripts/cell_mix.tcl` on the final database |
+| Standard cells | about 50,000 | 56,575 placed (8,022 um2), every cell but tap and fill; 45,805 logic cells, buffers and ties aside | `scripts/cell_mix.tcl` on the final database; `signoff run`, size |
 | Setup slack, routed and extracted | at least 0 | func: +14.1 ps (SS), +214.4 ps (TT), +302.1 ps (FF) | `signoff run`, slack |
 | Hold slack, routed and extracted | at least 0 | func: +26.2 / +13.9 / +6.2 ps; shift: +15.3 / +7.7 / +1.1 ps (SS / TT / FF) | `signoff run`, slack |
 | Insertion delay, `clk_core` and `clk_fec` | at most 350 ps | 246.2 ps, 221.6 ps (SS) | `scripts/clock_tree.tcl` on the final SPEF |
@@ -44,7 +44,7 @@ The figures below are from that run.
 | SLVT cells | at most 25% | 3.4% | `scripts/cell_mix.tcl` |
 | Die area | at most 19,172.6 um2 | 19,172.6 (178.416 x 107.460 um) | `signoff run`, goals |
 | Coverage, lines and branches | at least 90% | passed | `signoff run` |
-| Mutants caught | 26 of 30, 14 of 20 in control | passed; survivors 10, 11, 17 and 106 | `signoff run` |
+| Mutants caught | at least 85%, and 70% in control | 27 of 30 (90%), 19 of 20 in control (95%); survivors 10, 11, 17 and 106 | `signoff run`, mutants |
 
 What the last pass changed, and why (`runs/release_1_0.rst`):
 
