@@ -1,0 +1,196 @@
+# Cells and nets of an ECO on a routed, filled layout
+# New cells take the fill cells in their sites, so that no released cell moves. Every procedure that adds or
+# rewires a pin notes the net in ::touched, and every new cell in ::added, for the router and the records.
+
+# Give a name as the database keeps it, with its brackets escaped
+proc db_name {pattern args} {
+  return [string map {[ \\[ ] \\]} [format $pattern {*}$args]]
+}
+
+# Look up an instance or stop
+proc instance {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: instance $name not found"
+  }
+  return $inst
+}
+
+# Return the net on a pin of an instance
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: [$inst getName]/$pin is on no net"
+  }
+  return [$iterm getNet]
+}
+
+# Return the cells that a net drives, with the pin names
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+  }
+  return $loads
+}
+
+# Return the driving instance of a net, or NULL for a port
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Centre of an instance in database units
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Index the fill cells of each row as runs of abutting fillers
+# A new cell takes the fillers that tile its footprint exactly, so that no gap needs new fill.
+proc index_fill {} {
+  set rows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match FILLER* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set ::fill_rows {}
+  dict for {y cells} $rows {
+    dict set ::fill_rows $y [lsort -integer -index 0 $cells]
+  }
+}
+
+# Place a new cell on the free sites nearest a point, taking out the fillers there
+proc place_in_fill {inst x y} {
+  set block [ord::get_db_block]
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  set best_distance 1e18
+  dict for {row_y cells} $::fill_rows {
+    if {abs($row_y - $y) > 20000 || abs($row_y - $y) >= $best_distance} {
+      continue
+    }
+    set count [llength $cells]
+    for {set first 0} {$first < $count} {incr first} {
+      set start [lindex $cells $first 0]
+      set end $start
+      set last $first
+      while {$last < $count && [lindex $cells $last 0] == $end && $end - $start < $width} {
+        set end [lindex $cells $last 1]
+        incr last
+      }
+      if {$end - $start != $width} {
+        continue
+      }
+      set distance [expr {abs($start + $width / 2 - $x) + abs($row_y - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best [list $row_y $first [expr {$last - 1}] $start]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no free sites for [$inst getName] near $x $y"
+  }
+  lassign $best row_y first last start
+  set cells [dict get $::fill_rows $row_y]
+  set orient [[lindex $cells $first 2] getOrient]
+  foreach cell [lrange $cells $first $last] {
+    lappend ::removed_fill [[lindex $cell 2] getName]
+    odb::dbInst_destroy [lindex $cell 2]
+  }
+  dict set ::fill_rows $row_y [lreplace $cells $first $last]
+  $inst setOrient $orient
+  $inst setLocation $start $row_y
+  $inst setPlacementStatus PLACED
+}
+
+# Add a cell, connect its pins, and place it nearest the centre of the placed cells that it serves
+proc add_cell {master name connections near} {
+  set block [ord::get_db_block]
+  set cell_master [[ord::get_db] findMaster $master]
+  if {$cell_master eq "NULL"} {
+    error "eco: cell $master not found"
+  }
+  set inst [odb::dbInst_create $block $cell_master $name]
+  if {$inst eq "NULL"} {
+    error "eco: instance $name exists already"
+  }
+  dict for {pin net} $connections {
+    [$inst findITerm $pin] connect $net
+    dict set ::touched [$net getName] $net
+  }
+  set x 0
+  set y 0
+  foreach anchor $near {
+    lassign [centre $anchor] anchor_x anchor_y
+    incr x $anchor_x
+    incr y $anchor_y
+  }
+  place_in_fill $inst [expr {$x / [llength $near]}] [expr {$y / [llength $near]}]
+
+  # Join the region group of the first cell served, which the reports count by
+  set group [[lindex $near 0] getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $inst
+  }
+  lappend ::added $name
+  return $inst
+}
+
+# Make a new net
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  if {$net eq "NULL"} {
+    error "eco: net $name exists already"
+  }
+  dict set ::touched $name $net
+  return $net
+}
+
+# Move one load pin to another net
+proc move_pin {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  dict set ::touched [$old getName] $old
+  dict set ::touched [$net getName] $net
+}
+
+# Return the inverse of a net: an inverter that it already drives, or a new one beside its driver
+proc inverse_net {net name} {
+  foreach load [net_loads $net] {
+    lassign $load inst pin
+    if {[string match INV* [[$inst getMaster] getName]]} {
+      return [pin_net $inst Y]
+    }
+  }
+  set inverse [new_net $name]
+  set driver [net_driver $net]
+  add_cell INVx1_ASAP7_75t_L ${name}_inverter [dict create A $net Y $inverse] [list $driver]
+  return $inverse
+}
+
+# Collect every net that carries the core reset, through its buffers
+proc buffered_copies {net} {
+  set copies [list $net]
+  for {set i 0} {$i < [llength $copies]} {incr i} {
+    foreach load [net_loads [lindex $copies $i]] {
+      lassign $load inst pin
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend copies [pin_net $inst Y]
+      }
+    }
+  }
+  return $copies
+}

@@ -1,0 +1,205 @@
+# ECO routing on the routed layout
+
+# Open an incremental global route, after read_db and before any edit
+# The global router then follows every edit, and at its end it routes and gives guides to the changed nets alone.
+# The released database carries no guides at all, so the detailed router needs these to route anything.
+proc eco_route_begin {} {
+  puts "reroute: incremental global route opened"
+  global_route -start_incremental -allow_congestion
+}
+
+# Boxes (dbu) of some nets' guides and pins
+proc eco_route_boxes {names} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach name $names {
+    set net [$block findNet $name]
+    set left 1e18
+    set bottom 1e18
+    set right -1e18
+    set top -1e18
+    set shapes [lmap guide [$net getGuides] {$guide getBox}]
+    foreach iterm [$net getITerms] {
+      lappend shapes [[$iterm getInst] getBBox]
+    }
+    foreach box $shapes {
+      set left [expr {min($left, [$box xMin])}]
+      set bottom [expr {min($bottom, [$box yMin])}]
+      set right [expr {max($right, [$box xMax])}]
+      set top [expr {max($top, [$box yMax])}]
+    }
+    lappend boxes [list $name $left $bottom $right $top]
+  }
+  return $boxes
+}
+
+# Confine the detailed router to a window over a group of net boxes, on the global router's gcell boundaries
+# The router's first pass visits every gcell of the grid however small the change. On the whole die it passed
+# 20 GB a fifth of the way through, and nothing outside the window is routed or checked.
+proc eco_route_window {boxes full margin} {
+  set grid [[ord::get_db_block] getGCellGrid]
+  lassign [lindex $full 0] grid_x columns step_x
+  lassign [lindex $full 1] grid_y rows step_y
+  set left [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+  set bottom [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 2}]]
+  set right [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+  set top [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 4}]]
+  set first_column [expr {max(0, int($left - $grid_x) / $step_x - $margin)}]
+  set last_column [expr {min($columns - 1, int($right - 1 - $grid_x) / $step_x + $margin)}]
+  set first_row [expr {max(0, int($bottom - $grid_y) / $step_y - $margin)}]
+  set last_row [expr {min($rows - 1, int($top - 1 - $grid_y) / $step_y + $margin)}]
+  $grid resetGrid
+  $grid addGridPatternX [expr {$grid_x + $first_column * $step_x}] [expr {$last_column - $first_column + 1}] $step_x
+  $grid addGridPatternY [expr {$grid_y + $first_row * $step_y}] [expr {$last_row - $first_row + 1}] $step_y
+  puts [format "reroute: window (%.2f, %.2f) to (%.2f, %.2f) um, %d by %d gcells, %d nets" \
+    [expr {($grid_x + $first_column * $step_x) / 1000.0}] [expr {($grid_y + $first_row * $step_y) / 1000.0}] \
+    [expr {($grid_x + ($last_column + 1) * $step_x) / 1000.0}] [expr {($grid_y + ($last_row + 1) * $step_y) / 1000.0}] \
+    [expr {$last_column - $first_column + 1}] [expr {$last_row - $first_row + 1}] [llength $boxes]]
+}
+
+# Route the changed nets and stop on any marker or open net
+# nets holds the names of the nets whose pins changed; reasons maps any other net that must be routed again to the
+# reason, which is printed. Every net that the incremental global route strips is reported too.
+proc eco_route_end {nets report {reasons {}}} {
+  set block [ord::get_db_block]
+  set start [clock seconds]
+
+  # Strip the changed nets
+  set stripped {}
+  foreach name [concat $nets [dict keys $reasons]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "reroute: net $name is not in the database"
+    }
+    if {[dict exists $stripped $name]} {
+      continue
+    }
+    set reason [expr {[dict exists $reasons $name] ? [dict get $reasons $name] : "pins changed"}]
+    dict set stripped $name $reason
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set wired {}
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      dict set wired [$net getName] 1
+    }
+  }
+
+  # Route the stripped nets globally
+  global_route -end_incremental -allow_congestion
+  foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL" && [dict exists $wired [$net getName]]} {
+      dict set stripped [$net getName] "stripped by the incremental global route"
+    }
+  }
+  dict for {name reason} $stripped {
+    puts "reroute: $name, $reason"
+  }
+  set unguided {}
+  foreach name [dict keys $stripped] {
+    set net [$block findNet $name]
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unguided $name
+    }
+  }
+
+  # Give a net inside one gcell the guides that the global router gives such a net in a full run
+  # The incremental global route leaves a net whose pins share a gcell without guides, and the detailed router
+  # then leaves it open. Its guides cover the gcells of its pins on M1 to M3.
+  set grid [$block getGCellGrid]
+  lassign [$grid getGridPatternX 0] grid_x columns step_x
+  lassign [$grid getGridPatternY 0] grid_y rows step_y
+  set tech [[ord::get_db] getTech]
+  foreach name $unguided {
+    set net [$block findNet $name]
+    set left 1e18
+    set bottom 1e18
+    set right -1e18
+    set top -1e18
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set left [expr {min($left, [$box xMin])}]
+      set bottom [expr {min($bottom, [$box yMin])}]
+      set right [expr {max($right, [$box xMax])}]
+      set top [expr {max($top, [$box yMax])}]
+    }
+    set left [expr {$grid_x + (int($left) - $grid_x) / $step_x * $step_x}]
+    set bottom [expr {$grid_y + (int($bottom) - $grid_y) / $step_y * $step_y}]
+    set right [expr {$grid_x + ((int($right) - $grid_x) / $step_x + 1) * $step_x}]
+    set top [expr {$grid_y + ((int($top) - $grid_y) / $step_y + 1) * $step_y}]
+    set rect [odb::Rect]
+    $rect init $left $bottom $right $top
+    foreach layer {M1 M2 M3} {
+      odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $layer] $rect 0
+    }
+    puts "reroute: $name lies in one gcell column or row span, guides added on M1 to M3"
+  }
+  puts "reroute: [dict size $stripped] nets to route"
+
+  # Take the fillers out while the router runs, and put them back as they were
+  # The flow routed its layout before it filled the rows, so the router sees the rows as it did then.
+  set fillers {}
+  foreach inst [$block getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+      lappend fillers [list [$inst getName] [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
+      odb::dbInst_destroy $inst
+    }
+  }
+  puts "reroute: [llength $fillers] fillers taken out"
+
+  # Route in detail with the settings of flow/detail_route.tcl, inside a window over the stripped nets
+  # Nets that keep their wires count as routed, so the first three passes route only the stripped nets, and the
+  # later passes work only where a marker stands. The first pass still visits every gcell of the window and loads
+  # the routed layout of each clip, about 22 GB on the whole die at 10 threads, as in the flow's own routing.
+  set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
+  set margin 7
+  set grid [$block getGCellGrid]
+  set full [list [$grid getGridPatternX 0] [$grid getGridPatternY 0]]
+  eco_route_window [eco_route_boxes [dict keys $stripped]] $full $margin
+  tee -variable ::eco_route_log [list detailed_route -output_drc $report -drc_report_iter_step 1 \
+    -droute_end_iter $iterations -verbose 1]
+  set pass 0
+  foreach {match count} [regexp -all -inline {Number of violations = (\d+)} $::eco_route_log] {
+    puts "reroute: pass $pass, $count markers"
+    incr pass
+  }
+  set markers 0
+  if {[file exists $report]} {
+    set markers [llength [regexp -all -inline {violation type:} [exec cat $report]]]
+  }
+
+  # Restore the full gcell grid
+  $grid resetGrid
+  $grid addGridPatternX {*}[lindex $full 0]
+  $grid addGridPatternY {*}[lindex $full 1]
+
+  # Put the fillers back
+  foreach filler $fillers {
+    lassign $filler name master x y orient
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  unset -nocomplain ::fill_rows
+  puts "reroute: [llength $fillers] fillers put back"
+
+  # Stop on any marker or any net left open
+  set open {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [$net getWire] ne "NULL"} {
+      continue
+    }
+    lappend open [$net getName]
+  }
+  puts "reroute: $markers markers and [llength $open] open nets after [expr {[clock seconds] - $start}] s"
+  if {$markers > 0 || [llength $open] > 0} {
+    error "reroute: $markers markers, [llength $open] nets without wires [lrange $open 0 4]"
+  }
+  return [dict keys $stripped]
+}
