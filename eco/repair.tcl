@@ -71,8 +71,8 @@ if {$mode eq "shift"} {
 proc report_mode {when} {
   foreach corner {ss tt ff} {
     puts "repair: $::mode $when, $corner"
-    report_worst_slack -max -corner $corner -digits 1
-    report_worst_slack -min -corner $corner -digits 1
+    report_checks -path_delay max -scenes $corner -format slack_only -digits 1
+    report_checks -path_delay min -scenes $corner -format slack_only -digits 1
   }
 }
 report_mode before
@@ -86,8 +86,8 @@ foreach inst [$block getInsts] {
 # Repair setup at SS in func with footprint-keeping swaps, then hold in the mode with swaps and buffers
 # No buffer is removed and no cell is moved or resized out of its footprint, so that every released cell stays.
 # In shift this session picks one reference register for the three corners where sign-off picks one a corner, which
-# read input hold 0.1 ps off sign-off's on the release layout. The margin covers ten times that.
-set hold_margin [expr {$mode eq "shift" ? 1.0 : 2.0}]
+# read input hold 0.10 ps off sign-off's on the release layout. The margin covers five times that.
+set hold_margin [expr {$mode eq "shift" ? 0.5 : 2.0}]
 if {$mode eq "func"} {
   repair_timing -setup -setup_margin 5 -match_cell_footprint -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -skip_pin_swap -repair_tns 100 -max_passes 5

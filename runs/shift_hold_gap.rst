@@ -91,7 +91,7 @@ figures of release 1.0 stay 0.7 to 2.5 ps off sign-off's. The ECO's repair (``ec
 does: SEQ Liberty from copies without the gate condition, and the SPEF of each corner before the SDC. It times SS,
 TT and FF in one session, where the SDC picks one reference pin for all three. With both changes a reading of the
 release layout so came out 0.10 ps below sign-off at FF (+0.99 ps), because two registers at the same mean arrival
-differ slightly in their early and late spread. The ECO's shift hold repair keeps a margin of 1.0 ps, ten times that
+differ slightly in their early and late spread. The ECO's shift hold repair keeps a margin of 0.5 ps, five times that
 offset, for a pick that falls on the other side of sign-off's.
 
 A copy of the flow with these changes was run for the reading only, on the release layout. Other layouts and the
