@@ -63,13 +63,35 @@ proc index_fill {} {
     set box [$inst getBBox]
     dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
   }
+  set ::site_width [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
   set ::fill_rows {}
   dict for {y cells} $rows {
     dict set ::fill_rows $y [lsort -integer -index 0 $cells]
   }
 }
 
+# Tell whether abutting fillers cover two sites beside an edge, going left (-1) or right (1) from an index
+# A new cell keeps that gap from every released cell, whose pins were given their access by the router with fill
+# beside them. Abutting cells took an untouched flop's SI pin its access point (DRT-1231) in a trial.
+proc fill_margin {cells index step edge} {
+  set covered 0
+  if {$step < 0} {
+    incr index -1
+  }
+  while {$covered < 2 * $::site_width && $index >= 0 && $index < [llength $cells]} {
+    lassign [lindex $cells $index] left right
+    if {($step < 0 && $right != $edge - $covered) || ($step > 0 && $left != $edge + $covered)} {
+      break
+    }
+    incr covered [expr {$right - $left}]
+    incr index $step
+  }
+  return [expr {$covered >= 2 * $::site_width}]
+}
+
 # Place a new cell on the free sites nearest a point, taking out the fillers there
+# The fillers are two sites wide, so a cell of an odd number of sites leaves one site, which gets a filler of its
+# own.
 proc place_in_fill {inst x y} {
   set block [ord::get_db_block]
   set width [[$inst getMaster] getWidth]
@@ -88,30 +110,42 @@ proc place_in_fill {inst x y} {
         set end [lindex $cells $last 1]
         incr last
       }
-      if {$end - $start != $width} {
+      if {$end - $start < $width || ![fill_margin $cells $first -1 $start] || ![fill_margin $cells $last 1 $end]} {
         continue
       }
       set distance [expr {abs($start + $width / 2 - $x) + abs($row_y - $y)}]
       if {$distance < $best_distance} {
         set best_distance $distance
-        set best [list $row_y $first [expr {$last - 1}] $start]
+        set best [list $row_y $first [expr {$last - 1}] $start $end]
       }
     }
   }
   if {$best eq ""} {
     error "eco: no free sites for [$inst getName] near $x $y"
   }
-  lassign $best row_y first last start
+  lassign $best row_y first last start end
   set cells [dict get $::fill_rows $row_y]
   set orient [[lindex $cells $first 2] getOrient]
+  set vt [lindex [split [[[lindex $cells $last 2] getMaster] getName] _] end]
   foreach cell [lrange $cells $first $last] {
     lappend ::removed_fill [[lindex $cell 2] getName]
     odb::dbInst_destroy [lindex $cell 2]
   }
-  dict set ::fill_rows $row_y [lreplace $cells $first $last]
+  set cells [lreplace $cells $first $last]
   $inst setOrient $orient
   $inst setLocation $start $row_y
   $inst setPlacementStatus PLACED
+
+  # Fill the site that the two-site fillers leave over
+  set half [[ord::get_db] findMaster FILLERxp5_ASAP7_75t_$vt]
+  for {set x [expr {$start + $width}]} {$x < $end} {incr x [$half getWidth]} {
+    set filler [odb::dbInst_create [ord::get_db_block] $half FILLER_eco_[incr ::eco_fill_count]]
+    $filler setOrient $orient
+    $filler setLocation $x $row_y
+    $filler setPlacementStatus PLACED
+    lappend cells [list $x [expr {$x + [$half getWidth]}] $filler]
+  }
+  dict set ::fill_rows $row_y [lsort -integer -index 0 $cells]
 }
 
 # Add a cell, connect its pins, and place it nearest the centre of the placed cells that it serves
