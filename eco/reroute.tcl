@@ -57,6 +57,39 @@ proc eco_route_window {boxes full margin} {
     [expr {$last_column - $first_column + 1}] [expr {$last_row - $first_row + 1}] [llength $boxes]]
 }
 
+# Give a net that the incremental global route left without guides a box of guides over its pins
+# It does so for a net whose pins share a gcell, and for a net whose wires were destroyed without a change of its
+# pins. The box covers the gcells of the net's pins on M1 to M7, which leaves the detailed router free inside it.
+proc eco_route_box_guides {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  set grid [$block getGCellGrid]
+  lassign [$grid getGridPatternX 0] grid_x columns step_x
+  lassign [$grid getGridPatternY 0] grid_y rows step_y
+  set tech [[ord::get_db] getTech]
+  set left 1e18
+  set bottom 1e18
+  set right -1e18
+  set top -1e18
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set left [expr {min($left, [$box xMin])}]
+    set bottom [expr {min($bottom, [$box yMin])}]
+    set right [expr {max($right, [$box xMax])}]
+    set top [expr {max($top, [$box yMax])}]
+  }
+  set left [expr {$grid_x + (int($left) - $grid_x) / $step_x * $step_x}]
+  set bottom [expr {$grid_y + (int($bottom) - $grid_y) / $step_y * $step_y}]
+  set right [expr {$grid_x + ((int($right) - $grid_x) / $step_x + 1) * $step_x}]
+  set top [expr {$grid_y + ((int($top) - $grid_y) / $step_y + 1) * $step_y}]
+  set rect [odb::Rect]
+  $rect init $left $bottom $right $top
+  foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $layer] $rect 0
+  }
+  puts "reroute: $name has no guides from the global router, given a box over its pins"
+}
+
 # Route the changed nets and stop on any marker or open net
 # nets holds the names of the nets whose pins changed; reasons maps any other net that must be routed again to the
 # reason, which is printed. Every net that the incremental global route strips is reported too.
@@ -106,36 +139,8 @@ proc eco_route_end {nets report {reasons {}}} {
     }
   }
 
-  # Give a net inside one gcell the guides that the global router gives such a net in a full run
-  # The incremental global route leaves a net whose pins share a gcell without guides, and the detailed router
-  # then leaves it open. Its guides cover the gcells of its pins on M1 to M3.
-  set grid [$block getGCellGrid]
-  lassign [$grid getGridPatternX 0] grid_x columns step_x
-  lassign [$grid getGridPatternY 0] grid_y rows step_y
-  set tech [[ord::get_db] getTech]
   foreach name $unguided {
-    set net [$block findNet $name]
-    set left 1e18
-    set bottom 1e18
-    set right -1e18
-    set top -1e18
-    foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      set left [expr {min($left, [$box xMin])}]
-      set bottom [expr {min($bottom, [$box yMin])}]
-      set right [expr {max($right, [$box xMax])}]
-      set top [expr {max($top, [$box yMax])}]
-    }
-    set left [expr {$grid_x + (int($left) - $grid_x) / $step_x * $step_x}]
-    set bottom [expr {$grid_y + (int($bottom) - $grid_y) / $step_y * $step_y}]
-    set right [expr {$grid_x + ((int($right) - $grid_x) / $step_x + 1) * $step_x}]
-    set top [expr {$grid_y + ((int($top) - $grid_y) / $step_y + 1) * $step_y}]
-    set rect [odb::Rect]
-    $rect init $left $bottom $right $top
-    foreach layer {M1 M2 M3} {
-      odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $layer] $rect 0
-    }
-    puts "reroute: $name lies in one gcell column or row span, guides added on M1 to M3"
+    eco_route_box_guides $name
   }
   puts "reroute: [dict size $stripped] nets to route"
 
@@ -158,17 +163,87 @@ proc eco_route_end {nets report {reasons {}}} {
   set margin 7
   set grid [$block getGCellGrid]
   set full [list [$grid getGridPatternX 0] [$grid getGridPatternY 0]]
-  eco_route_window [eco_route_boxes [dict keys $stripped]] $full $margin
-  tee -variable ::eco_route_log [list detailed_route -output_drc $report -drc_report_iter_step 1 \
-    -droute_end_iter $iterations -verbose 1]
-  set pass 0
-  foreach {match count} [regexp -all -inline {Number of violations = (\d+)} $::eco_route_log] {
-    puts "reroute: pass $pass, $count markers"
-    incr pass
+  # Take the non-default rules off while the router runs, and put them back after
+  # The clock trees' root nets carry double spacing. Read back from their wires, their pin shapes on M1 and M2 stand
+  # closer than that to the rails, which the router reported as 80 markers on untouched nets that it could not
+  # clear. Their wires stay as they are.
+  set rules {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      dict set rules [$net getName] [$net getNonDefaultRule]
+      $net setNonDefaultRule NULL
+    }
   }
-  set markers 0
-  if {[file exists $report]} {
-    set markers [llength [regexp -all -inline {violation type:} [exec cat $report]]]
+  puts "reroute: [dict size $rules] nets run without their non-default rule"
+
+  # Route in attempts of a few passes, stripping after each the nets that its markers name
+  # In incremental mode the router does not rip up a net that keeps its wires, so a marker between a stripped net
+  # and an untouched one, or an untouched wire over a new cell, stays until that net is stripped as well.
+  set log [file rootname $report].log
+  set passes [expr {min($iterations, 5)}]
+  for {set attempt 1} {1} {incr attempt} {
+    eco_route_window [eco_route_boxes [dict keys $stripped]] $full $margin
+    set failed [catch {tee -file $log [list detailed_route -output_drc $report -drc_report_iter_step 1 \
+      -droute_end_iter $passes -verbose 1]} message]
+    set file [open $log]
+    set text [read $file]
+    close $file
+    set pass 0
+    foreach {match count} [regexp -all -inline {Number of violations = (\d+)} $text] {
+      puts "reroute: attempt $attempt, pass $pass, $count markers"
+      incr pass
+    }
+    set names {}
+    if {$failed} {
+      foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        dict set names [[[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet] getName] \
+          "pin $pin had no access point on attempt $attempt"
+      }
+      if {![dict size $names]} {
+        error "reroute: the router stopped on attempt $attempt: $message"
+      }
+    } elseif {[file exists $report]} {
+      set file [open $report]
+      foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
+        if {$name ni {VDD VSS}} {
+          dict set names $name "named by a marker of attempt $attempt"
+        }
+      }
+      close $file
+    }
+    if {![dict size $names]} {
+      break
+    }
+    if {$attempt == 3} {
+      error "reroute: [dict size $names] nets still in markers after attempt $attempt"
+    }
+
+    # Strip those nets and give them guides
+    $grid resetGrid
+    $grid addGridPatternX {*}[lindex $full 0]
+    $grid addGridPatternY {*}[lindex $full 1]
+    dict for {name reason} $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "reroute: net $name of a marker is not in the database"
+      }
+      dict set stripped $name $reason
+      puts "reroute: $name, $reason"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+      }
+      eco_route_box_guides $name
+    }
+  }
+
+  # Put the non-default rules back
+  dict for {name rule} $rules {
+    [$block findNet $name] setNonDefaultRule $rule
   }
 
   # Restore the full gcell grid
