@@ -333,6 +333,64 @@ the abstract, in each timing model and in both netlists with the same direction 
 pins, and each constraint file must stand alone. ``make test-check-views`` shows that it refuses an abstract with a pin
 removed and a timing model with an output turned into an input.
 
+Release 1.1
+===========
+
+Release 1.1 will be release 1.0 with ECO 1, which adds bit 3 of ``LANE_STATUS[s]``, a sticky lock-lost bit per lane.
+It is not released yet, because the ECO's route is not closed (README, Status). The bit, its reset value and its
+release are given in the ECO's copy of *Deframer interface* (``make eco-source`` writes it to
+``build/eco/source/doc``). The ports, pins, pin order, outline and every released cell stay as they are. The ECO adds
+55 cells on fill sites: eight scan flops on their lanes' gated clocks, their logic, and the gathering of the bit into
+the snapshot read path. ``make eco-views`` will write the views of release 1.1 to ``build/eco/views``, in the same set
+and format as those of release 1.0.
+
+Each new flop joins its lane's chain after that lane's ``lock_state[1]`` register, so four chains grow and two of
+them change polarity.
+
+.. list-table:: Scan chains after ECO 1, from the edit's chain report
+   :header-rows: 1
+   :widths: 12 20 16 30
+
+   * - Chain
+     - Domain
+     - Flops
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - ``clk_core``
+     - 1,363
+     - inverted
+   * - 1
+     - ``clk_core``
+     - 1,365
+     - inverted
+   * - 2
+     - ``clk_core``
+     - 1,364
+     - not inverted
+   * - 3
+     - ``clk_core``
+     - 1,363
+     - inverted
+   * - 4
+     - ``clk_core``
+     - 1,362
+     - not inverted
+   * - 5
+     - ``clk_fec``
+     - 786
+     - not inverted
+   * - 6
+     - ``clk_fec``
+     - 787
+     - inverted
+   * - 7
+     - ``pclk``
+     - 514
+     - not inverted
+
+1,365 edges load or unload the longest chain. The chain report of the ECO build (``build/eco/reports/scan_chains.txt``)
+lists the flops in order.
+
 Estimates
 =========
 

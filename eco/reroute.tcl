@@ -176,13 +176,17 @@ proc eco_route_end {nets report {reasons {}}} {
   }
   puts "reroute: [dict size $rules] nets run without their non-default rule"
 
-  # Route in attempts of a few passes, stripping after each the nets that its markers name
+  # Route in attempts of five passes, stripping after each the nets that its markers name
   # In incremental mode the router does not rip up a net that keeps its wires, so a marker between a stripped net
   # and an untouched one, or an untouched wire over a new cell, stays until that net is stripped as well.
+  # Each attempt after the first works in a window over the nets that it strips, since every marker lay on them,
+  # and the last runs all the passes that the flow allows.
   set log [file rootname $report].log
-  set passes [expr {min($iterations, 5)}]
+  set attempts 4
+  set window [dict keys $stripped]
   for {set attempt 1} {1} {incr attempt} {
-    eco_route_window [eco_route_boxes [dict keys $stripped]] $full $margin
+    set passes [expr {$attempt == $attempts ? $iterations : min($iterations, 5)}]
+    eco_route_window [eco_route_boxes $window] $full $margin
     set failed [catch {tee -file $log [list detailed_route -output_drc $report -drc_report_iter_step 1 \
       -droute_end_iter $passes -verbose 1]} message]
     set file [open $log]
@@ -216,9 +220,11 @@ proc eco_route_end {nets report {reasons {}}} {
     if {![dict size $names]} {
       break
     }
-    if {$attempt == 3} {
+    if {$attempt == $attempts} {
+      write_db [file rootname $report]_unfinished.odb
       error "reroute: [dict size $names] nets still in markers after attempt $attempt"
     }
+    set window [dict keys $names]
 
     # Strip those nets and give them guides
     $grid resetGrid

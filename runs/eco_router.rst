@@ -11,7 +11,7 @@ fences released, SRAM clock pins re-aimed*, section ECO trials). This record tra
 
 Every run below read a copy of ``6_final.odb`` in a scratch folder, with ``flow/setup.tcl`` and ``apply_settings``
 as in the flow, at 8 threads unless a row says otherwise. Runs were stopped by their process id when the router
-passed 20 GB.
+passed 20 GB, a limit set for these trials that the router's normal size on this layout exceeds.
 
 Smallest case
 =============
@@ -48,27 +48,30 @@ opened for it. The router then read 10 guides, all of the changed net (run 2 bel
 Cause
 =====
 
-Three things stand between the old sequence and a routed ECO. The first alone stops it on the released database.
+Four things stood between the old sequence and a routed ECO. The first alone stops it on the released database.
 
 No guides. The detailed router routes only nets that have guides. Nets that keep their wires are read as routed,
-and in its first three passes (incremental mode, which it enters because the layout has wires) it leaves them
-alone. A changed net must therefore get guides that reach its new pins, and a new net must get guides at all. The
-old sequence gives neither: no incremental global route is opened, so a new net never gets a guide, and the
-clearing of the untouched nets' guides left the released database with none at all (DRT-0626).
+and in incremental mode, which it enters because the layout has wires, it leaves them alone. A changed net must get
+guides that reach its new pins, and a new net must get guides at all. The old sequence gave neither: it opened no
+incremental global route, so a new net never got a guide, and it cleared the guides of every untouched net, even
+when it touched none, which left the released database with none at all (DRT-0626).
 
-The first pass covers the whole die. Even in incremental mode the router's first pass visits every gcell of the
-grid and loads the routed layout of each clip, so it costs as much as the first pass of a full route, however
-small the change. Its memory rises through each quarter of the pass (the clips of one checkerboard phase are held
-until the phase ends) and on top of that by several GB for each clip in flight in the tops of the lanes and beside
-the SRAMs. Every whole-die run passed 20 GB about a fifth of the way through its first pass, whatever the change or
-the guides, as the release build's full route did (23.1 GB). That the earlier trials passed the machine's 47 GB in
-their later passes fits this, since the router enlarges its clips around markers that it cannot clear.
+The first pass covers the whole window. Even in incremental mode the router's first pass visits every gcell and
+loads the routed layout of each clip, so on the whole die it costs what the first pass of the flow's own route costs:
+13 minutes and 20 to 23 GB at 10 to 12 threads. That is the router's normal size on this layout, not a stall. The
+earlier trials ran it beside other jobs and with markers that it could not clear, which enlarged its clips until the
+machine's 47 GB ran out.
 
-Markers at the new cells. With fresh guides, the first pass still reports markers in some clips that hold new nets:
-57 by 90% of the pass in the one-buffer case beside the west SRAM column (run 13), and 126 by 30% of the pass in
-the 60-cell case. In
-its first three passes the router may not move the wires of the nets around them. Their classes and places are not
-known, since no first pass ended within the memory limit.
+Markers that incremental mode cannot clear. Routed at full size on the die, the 137 nets of the ECO's edit left 981
+markers after the first pass, 143 after the second and 102 from the fourth on, unchanged. Of those 102, 80 lay on
+nets that the ECO does not touch: the pin shapes of the clock trees' root nets on M1 and M2 stood closer to the rails
+than the roots' double-spacing rule (``CTS_NDR_*``) allows. The rest were shorts and end-of-line spacing between a
+rerouted net and an untouched one, or between an untouched wire and a new cell. In incremental mode the router does
+not rip up a net that keeps its wires, so none of them could clear.
+
+Abutting cells. With the new cells placed against released cells, the third pass stopped on DRT-1231 at the scan
+input of an untouched flop beside a new cell (``u_lanes/g_lane[0].u_lock/group[0]_reg/SI``), whose access point the
+new cell had taken.
 
 Runs on the smallest case
 -------------------------
@@ -91,7 +94,7 @@ Run  Sequence                                       Threads  Router area     Res
                                                                              for time
 12   as 10, buffer in lane 2 (below)                4        82 by 26        30% with 7 markers (4 min 1 s), stopped at
                                                                              20.8 GB
-13   ``eco/reroute.tcl``, buffer in lane 2          2        82 by 26        see Results
+13   window sequence, buffer in lane 2              2        82 by 26        pass 0: 57 markers at 90% after 36 min, stopped
 ===  =============================================  =======  ==============  ===================================================
 
 Run 7 (as 5, with ``MALLOC_ARENA_MAX=2``) slowed pin access to over 20 minutes and was stopped before routing. In
@@ -106,97 +109,56 @@ single clips still rising by 6 GB).
 Fix
 ===
 
-``eco/reroute.tcl`` is sourced by the ECO script after ``flow/setup.tcl``. Three procedures are called from it:
+``eco/reroute.tcl`` holds the sequence. ``eco_route_begin`` opens ``global_route -start_incremental`` after
+``read_db`` and before any edit, and ``eco_route_end`` is called with the nets whose pins changed:
 
-``eco_route_begin``
-   Called after ``read_db`` and ``apply_settings`` and before any edit. It opens ``global_route
-   -start_incremental -allow_congestion``, which builds the global router's usage from the routed wires and then
-   follows every edit.
+#. It strips their wires and closes the incremental global route, which gives guides to those nets alone and
+   reports any other net that it strips. A net that it leaves without guides (one whose pins share a gcell) gets a
+   box of guides over its pins.
+#. It takes the fillers out, as the flow routed before it filled, and takes the non-default rules off every net. The
+   wires stay as they are.
+#. It routes in attempts with the settings of ``flow/detail_route.tcl``, the first inside a window over all the
+   stripped nets. After an attempt with markers, the nets that they name are stripped too, each printed with its
+   reason, and given a box of guides, and the next attempt works in a window over those nets alone. The first three
+   attempts run five passes and the fourth all that the flow allows. A stop on DRT-1231 strips the net of the pin.
+   If markers remain after the fourth, the database is written for study and the stage fails.
+#. It puts the rules and the fillers back, and fails on any marker or any net without wires.
 
-``eco_place_on_fillers inst x y``
-   Places a new cell on the nearest run of abutting filler cells that is wide enough, takes only those fillers out,
-   and fills what is left of their span with half-site fillers. The cell takes the fillers' threshold voltage. No
-   routed cell moves.
-
-``eco_route_end nets [reasons] [report]``
-   Called after the edits with the names of the nets whose pins changed. It strips their wires and those of any net
-   named in ``reasons`` (printed with its reason), closes the incremental global route, which gives guides to those
-   nets alone, and reports any other net that the global router stripped (none did in these runs). It takes the
-   fillers out (the flow also routes before it fills), runs pin access once on every thread, and then runs
-   ``detailed_route`` with the settings of ``flow/detail_route.tcl`` and ``-no_pin_access`` in one or more gcell
-   windows over the stripped nets' guides and pins. Each window keeps the global router's gcell boundaries, with a
-   margin of 7 gcells (one clip), and holds at most 40,000 gcells (``::eco_route_gcells``), about two thirds of the
-   die. A larger change is split at the median of its nets, and each window then routes only its own nets, with the
-   guides of the others held back. The router runs on ``::eco_route_threads`` threads, 2 by default. The
-   procedure prints every pass's markers, puts the full gcell grid and the fillers back, and stops on any marker or
-   any net without wires.
-
-The windows hold the router's first pass to the change. Nothing outside them is routed or checked again, which holds
-because no net outside them changed, and sign-off's DRC covers the whole layout. Two threads is the default because
-at 4 threads both the 60-cell window and a one-buffer window beside the west SRAM column passed 20 GB within a third
-of their first pass, each with a rise of 6 to 7 GB in 10 s. At 2 threads the 60-cell window still passed 20 GB
-(below).
+``eco/cells.tcl`` places each new cell on the fillers nearest the cells that it serves, with two sites of fill
+between it and every released cell. No released cell moves.
 
 Results
 =======
 
-The one-buffer case is run 13, and the 60-cell case has 40 buffers on random two-pin nets (28 in the lanes, 12 in the
-south strip among the core bridge's cells) and 8 ``SDFHx1`` flops, each beside an existing flop of a lane or of the
-frame reference, on that flop's clock and scan-enable nets, with a ``NAND2x1`` on D and an ``INVx1`` on QN. That makes
-64 new cells and 125 changed nets, among them 6 clock leaf nets and 6 scan-enable nets of 45 to 71 pins. All the
-changed nets lie below y = 56 um, out of the lanes' dense tops. No existing cell moved, and the filler count fell by
-220. Both ran at 8 threads for pin access and 2 for the router, on a machine shared with other runs. Neither finished
-its first pass, so neither reached zero markers.
+The routes of the ECO's edit (55 cells, 137 nets) ran on the whole die, on the released database, at 10 or 12 threads.
 
-================================  ======================  ======================  ======================
-Figure                            One buffer, old         One buffer, new         60 cells, new
-================================  ======================  ======================  ======================
-Nets given to the router          2 (no guides)           2                       125
-Other nets stripped               0                       0                       0
-Router window                     whole die               82 by 26 gcells         174 by 121 gcells
-Pin access                        5 min 12 s              6 min 53 s              6 min 17 s
-Markers per pass                  none (DRT-0626)         pass 0: 57 at 90%       pass 0: 126 at 30%
-Router time                       0                       over 40 min in pass 0   16 min 20 s to 50%
-Peak memory                       1.8 GB                  18.6 GB, stopped        22.1 GB, stopped
-Untouched nets rewired            0                       not measured            not measured
-================================  ======================  ======================  ======================
+===============================  ======================  ======================  ===============================
+Figure                           Abutting cells          Two sites of fill       Rules off, two attempts
+===============================  ======================  ======================  ===============================
+Commit                           ``b4e610b``             ``a90af7b``             ``48cb9e3``
+Markers per pass                 972, 178, 145, then     981, 143, 131, 102,     901, 59, 35, 27, 27, 20; then
+                                 DRT-1231                102 (stopped)           340, 32, 29, 27, 24, 24
+Markers at the end               stopped on DRT-1231     102, 80 on clock roots  24, at new cells or their nets  
+Nets rerouted                    137                     137                     137, then 21 more named by markers
+Peak memory                      22.7 GB                 about 22 GB             about 22 GB
+Time                             42 min                  27 min                  72 min for two attempts
+===============================  ======================  ======================  ===============================
 
-The 60-cell run's memory stayed under 13 GB to half-way through its first pass, then climbed to 18.9 GB, rose from
-17.3 to 22.1 GB within 5 s and was stopped, at about 55% of the pass. The one-buffer run spent 21 minutes on one clip
-beside the west SRAM column (40 to 50% of its first pass), reached 90% with 57 markers after 36 min 9 s at up to 18.6
-GB, and was stopped for time before its first pass ended. Up to the router the sequence does what it must: it gives
-fresh guides to exactly the changed nets, strips nothing else, moves no cell and keeps the router to the change. It
-does not yet bring the router under 20 GB on this layout.
+With the rules off, the 80 markers on the clock roots were gone. The 24 that stayed after the second attempt stood
+at the same places as after the first, although both nets of each had been stripped and routed again: 16 shorts on
+M2 and M3 and 8 end-of-line spacing markers, around four of the new flops (lanes 1, 3, 4 and 7), the lock-loss logic
+of lanes 1 and 6, lane 7's gate enable and clear among the packers of the north band, and one pair in the core
+bridge. Routed again from the same guides, each net took the same path, so a third attempt of five passes was
+stopped. The route of the ECO is therefore not closed, and no ECO database was written.
 
-A backtrace of run 13 during that clip showed one thread busy and the other waiting for it, in
-
-.. code-block:: text
-
-   drt::frLayer::getMinSpacingValue(int, int, int, bool)
-   ...
-   drt::FlexDRWorker::initMazeCost_connFig()
-   drt::FlexDRWorker::init(drt::frDesign const*)
-   drt::FlexDRWorker::main(drt::frDesign*)
-
-so the slow clip spends its time before any routing, in marking the existing wires around it into its maze. A full
-route never meets this in its first pass, since no wire exists yet. Finding which wires make one clip that costly
-(``-verbose 2`` prints each clip's box and time) is the next step, and with it the router's memory.
+The sequence as committed gives the attempts after the first a window over the nets that they strip, and lets the
+fourth attempt run all the passes that the flow allows, where the flow's own route needed nine to clear its markers.
+That form has not run. The other way open is to place the new cells where M2 is less crowded, since every remaining
+marker stands at a new cell or on a net of the change.
 
 Not tried
 =========
 
-- Lowering the router's memory per clip. Why some clips take several GB and a minute each (the tops of the lanes, and
-  beside the SRAMs), against a few seconds elsewhere, was not found. ``MALLOC_ARENA_MAX=2`` was tried once and only
-  slowed pin access.
-- The old sequence confined to a window, to reproduce the earlier trials' hundreds of first-pass markers. The run was
-  stopped during pin access to make room for the runs below, so the markers' classes and places are not known for
-  this database.
-- The one-buffer case at its first place (``u_queues/net263``, in the top of lane 4). At 2 threads its window
-  reached 10% of the first pass in 6 min 18 s at 9.9 GB and was stopped for time. The buffer of the results table
-  was moved to a net of lane 2 whose middle lies beside the west SRAM column, which proved as slow.
-- Cells in the lanes' tops or the north band, and clock or scan-enable changes with many sinks there.
-- Timing, extraction, antenna and sign-off checks, and a comparison of the untouched nets' wiring before and after.
-  No run finished, so no ECO database was written.
-- Splitting a change over several windows. Every run here fitted one window, so the split and the holding back of
-  other windows' guides have not run.
-- Editing ``flow/eco.tcl`` to use these procedures, and the fault in it that clears every net's guides.
+- Lowering the router's memory per clip. ``MALLOC_ARENA_MAX=2`` was tried once and only slowed pin access.
+- Cells in the north band, and changes with many sinks there.
+- Editing ``flow/eco.tcl``, which belongs to the frozen release 1.0 flow and still clears every net's guides.

@@ -5,26 +5,29 @@ Runs
 Each run that decided something has a record of its own. Figures are at SS (0.63 V, 100 C) with ideal clocks unless
 the row says otherwise.
 
-====================================  ==============  ==============  =============  ======  ========  =====  ================
-Run                                   Stage reached   WNS core / fec  TNS core/fec   Hold    Overflow  DRC    Cells, um2
-====================================  ==============  ==============  =============  ======  ========  =====  ================
-*Trial placement at length 24*        placed          -0.5 / +4.0     -0.5 / 0       n/a     not run   n/a    58,151, 8,041
-*Placement at length 16*              placed          -141.5 / -211.8 -41,043/-47,485 n/a    not run   n/a    51,801, 7,170
-(no record) read sides in band        global place    failed GPL-0305                        not run
-(no record) north-row writes moved    global place    failed GPL-0305                        not run
-*Read sides in the north band*        placed          0.0 / +2.4      0 / 0          n/a     not run   n/a    52,138, 7,247
-Back-end trial on length 16 placement detailed route  -213.0 / -190.5 after CTS      -88.1   6,333     65,254 n/a
-*Scan chains and clock trees*         route pass 0    -3.9 / +0.7     -3.9 / 0       +1.4    3         46,504 55,222, 7,932
-*First full pass*                     GDS, signoff    -37.2 / -44.2   -260 / -781    -10.7   0         5,335  55,613, 7,962
-*Closure pass*                        route pass 1    -228.7 / +17.3  -1,490 total   -43.7   5         39,015 56,717, 8,043
-*Rebuild from the new placement*      route pass 0    -23.3 / +22.5   -35.8 total    -0.6    3         44,204 56,556, 8,028
-*Route trial, released placement*    GDS, signoff    +15.0 / +15.0   0 / 0          +6.1    0         0      not counted
-*Closure build*                       GDS, signoff    +68.5 / +17.6   0 / 0          +0.1    0         0      55,805, n/a
-*Clock trim test*                     GDS             +76.4 / +23.1   0 / 0          -3.5    0         0      not counted
-*Closure build 2*                     GDS, signoff    +31.3 / +22.0   0 / 0          +0.9    0         0      56,524, 8,015
-*Release candidate 1*                 GDS, signoff    +25.2 / +18.4   0 / 0          +4.3    0         0      56,525, 8,015
-*Release 1.0*                         GDS, signoff    +57.0 / +14.1   0 / 0          +2.4    0         0      56,575, 8,022
-====================================  ==============  ==============  =============  ======  ========  =====  ================
+====================================  ==============  ==============  =============  ======  ========  ======  ================
+Run                                   Stage reached   WNS core / fec  TNS core/fec   Hold    Overflow  DRC     Cells, um2
+====================================  ==============  ==============  =============  ======  ========  ======  ================
+*Trial placement at length 24*        placed          -0.5 / +4.0     -0.5 / 0       n/a     not run   n/a     58,151, 8,041
+*Placement at length 16*              placed          -141.5/-211.8   -41.0k/-47.5k  n/a     not run   n/a     51,801, 7,170
+(no record) read sides in band        global place    GPL-0305 stop                          not run
+(no record) north-row writes moved    global place    GPL-0305 stop                          not run
+*Read sides in the north band*        placed          0.0 / +2.4      0 / 0          n/a     not run   n/a     52,138, 7,247
+Back-end trial, length 16 placement   detailed route  -213.0/-190.5   after CTS      -88.1   6,333     65,254  n/a
+*Scan chains and clock trees*         route pass 0    -3.9 / +0.7     -3.9 / 0       +1.4    3         46,504  55,222, 7,932
+*First full pass*                     GDS, signoff    -37.2 / -44.2   -260 / -781    -10.7   0         5,335   55,613, 7,962
+*Closure pass*                        route pass 1    -228.7 / +17.3  -1,490 total   -43.7   5         39,015  56,717, 8,043
+*Rebuild from the new placement*      route pass 0    -23.3 / +22.5   -35.8 total    -0.6    3         44,204  56,556, 8,028
+*Route trial, released placement*     GDS, signoff    +15.0 / +15.0   0 / 0          +6.1    0         0       not counted
+*Closure build*                       GDS, signoff    +68.5 / +17.6   0 / 0          +0.1    0         0       55,805, n/a
+*Clock trim test*                     GDS             +76.4 / +23.1   0 / 0          -3.5    0         0       not counted
+*Closure build 2*                     GDS, signoff    +31.3 / +22.0   0 / 0          +0.9    0         0       56,524, 8,015
+*Release candidate 1*                 GDS, signoff    +25.2 / +18.4   0 / 0          +4.3    0         0       56,525, 8,015
+*Release 1.0*                         GDS, signoff    +57.0 / +14.1   0 / 0          +2.4    0         0       56,575, 8,022
+*ECO route, abutting cells*           ECO pass 2      not timed       n/a            n/a     n/a       145     +55 cells
+*ECO route, fill margins*             ECO pass 4      not timed       n/a            n/a     n/a       102     +55 cells
+*ECO route, rules off*                ECO, 2 tries    not timed       n/a            n/a     n/a       24      +55 cells
+====================================  ==============  ==============  =============  ======  ========  ======  ================
 
 The cell area is that of the synthesised cells on the floorplan, and after the clock tree that of the repaired
 database. In the clock-tree row, timing is that of the repaired tree with estimated wires, hold is the worst of both
@@ -39,3 +42,5 @@ cells and area from the final database; the clock trim test's hold is that of ``
 ``runs/release_1_0.rst`` are read the same way; sign-off read their worst hold (``shift`` at FF) at +3.6 and +1.1 ps.
 ``runs/routed.png`` is the picture of the release 1.0 run. ``runs/placed.png`` is the picture of the last placed
 run, written by ``flow/image.tcl`` and scaled to 800 pixels wide.
+The three ECO rows are the routes of ECO 1's edit on the release 1.0 database (``runs/eco_router.rst``), with the
+router's markers at their end. None was timed, since none wrote a database.

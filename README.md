@@ -16,11 +16,57 @@ SRAMs as mirrored pairs around two channels in the east half.
 
 ## Status
 
+Release 1.0 is signed off (below). ECO 1, which would make release 1.1, is **not signed off**: its function, bench,
+netlist edit and sign-off configuration are in place, but its route is not closed, so no ECO database exists.
+
+### ECO 1: lock-lost bit (release 1.1, open)
+
+ECO 1 adds bit 3 of `LANE_STATUS[s]`, a sticky lock-lost bit per lane, on the released layout. The frozen RTL, bench
+and flow stay as they are, so `make signoff` still rebuilds release 1.0. The RTL and document change is
+`eco/lock_lost.patch`, the bench change `eco/lock_lost_bench.patch`, and `make eco-source` applies both to a copy in
+`build/eco/source`. `eco/lock_lost.tcl` edits the released `6_final.odb`, finding every object by query, and adds 55
+cells: per lane a scan flop (`u_lanes/g_lane[s].lock_lost_reg`) on the lane's gated clock, stitched after the lane's
+`lock_state[1]`, an `AOI211` for the cycle that leaves LOCKED, an `OA21` for set and clear, two inverters, and an `OR2`
+that opens the lane's clock gate on its clear, and in the core bridge four `AO22`, an `OR4`, an `AO21` and an inverter
+for bit 3 of the snapshot. `signoff/deframer_eco.toml` includes the locked limits unchanged, keeps ports, pins, pin
+order, outline and placement frozen, and has the goals `cells_moved` 0, `cells_added` at most 200 and `nets_rerouted`
+at most 500. `make eco-signoff` runs it all; `signoff/pending` lists what is open.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Design and bench checks on the patched copy | pass | design 14/14, bench 18/18 | `make eco-ci`, commit `48cb9e3` |
+| Payload delivered at `fec_data` | at least 34.3 Gsymbol/s | 34.326 | the same run, bench `+test=workload` |
+| Equivalence with the patched RTL's synthesis | pass | passed | `signoff run --only equiv,frozen` on the edit before routing |
+| Frozen ports, pins, pin order, outline, placement | pass | passed; `cells_added` 55, `cells_moved` 0, `cells_removed` 0 | the same run |
+| Router markers after the edit's route | none | 24 after two attempts | `eco/reroute.tcl`, `runs/eco_router.rst` |
+| Everything that needs the ECO's layout | as release 1.0 | not run | no ECO database |
+
+What was found on the way (`runs/eco_router.rst`, `runs/shift_hold_gap.rst`):
+
+- The release's ECO stage cleared the global-route guides of every net, so its router had nothing to route from
+  (DRT-0626 on the smallest case), and it opened no incremental global route, so new nets got no guides. The ECO's
+  route now opens one before the edit.
+- The router's first pass costs what a full route's costs on this layout (13 minutes and about 22 GB at 12 threads),
+  which is its normal size and not a stall.
+- The clock roots' double-spacing rules made the router read 80 markers on untouched nets, and in incremental mode
+  it does not rip up a net that keeps its wires. With the rules off for the route and the markers' nets stripped,
+  the edit's route fell from 901 markers to 20, and then stayed at 24 around four new flops and the nets of the
+  change.
+- The shift hold gap between sign-off and `flow/timing.tcl` comes from the shift SDC's reference register, which the
+  flow picks with the lane registers out of the mean (a clock-gate arc disabled by SE, and the SPEF read after the
+  SDC). Read as sign-off reads it, every shift hold endpoint agreed to 0.001 ps. The ECO's repair reads that way.
+
+Still open for release 1.1: the route (a longer last attempt, or cells placed where M2 is less crowded), then the
+repair, views, sign-off and own checks on the ECO's layout. The README rows of release 1.0 on mutants and cells now
+give the caught counts and both cell counts.
+
+### Release 1.0
+
 Signed off. **Release 1.0 is commit `bc1970d`.** `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from a clean clone
 of that commit gave `SIGNOFF PASS deframer: 27 passed` (`signoff` 1.6d), the own checks passed on its layout, and
-`make views` built the 19 hand-off views, which `make check-views` passed. `signoff/pending` is empty. The run is
-recorded in `runs/release_1_0.rst`, and `runs/signoff.csv` holds its figures. Later commits change only documents
-and records.
+`make views` built the 19 hand-off views, which `make check-views` passed. `signoff/pending` was empty. The run is
+recorded in `runs/release_1_0.rst`, and `runs/signoff.csv` holds its figures. Later commits leave the release's
+RTL, bench and flow as they are. `signoff/pending` now holds only the open rows of ECO 1.
 
 The figures below are from that run.
 
@@ -58,10 +104,11 @@ What the last pass changed, and why (`runs/release_1_0.rst`):
 
 Open weaknesses, with the cause (none of them fails a check):
 
-1. The ECO router stalls on a clean routed layout (hundreds of markers for a few changed nets, then out of memory),
-   so the ECO stage makes only Vt swaps, and the clock trim runs on the global routes. Its cause is not found.
+1. The ECO stage makes only Vt swaps, and the clock trim runs on the global routes, because the ECO router stalled
+   on a routed layout. The causes are now known (`runs/eco_router.rst`); the frozen flow keeps its stage.
 2. Sign-off times shift hold at FF 0.7 to 2.5 ps below `flow/timing.tcl` on the same layout (+1.1 against +2.4 ps
-   here), so the flow's own reports are not enough to judge the last picoseconds of shift hold.
+   here). The cause is the shift SDC's reference register (`runs/shift_hold_gap.rst`); the frozen flow keeps its
+   reading, and the ECO's repair reads as sign-off does.
 3. Sign-off models each SRAM at 9.2 mW (its Liberty's 6.2 mW plus the limits' 3 mW); the requirement names 3 mW. The
    grid meets 3% at the higher figure.
 4. The SRAM has one typical view. Its paths, its share of the skew, power and drop are estimates (see
@@ -90,12 +137,16 @@ it to a cache by hand if you like).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint and supply checks, `signoff run --early` on the placed database, and the floorplan check with its bad cases. Prints `N passed, N failed`. |
+| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants`, ECO 1's design and bench checks, the flow through global placement with its constraint and supply checks, `signoff run --early` on the placed database, and the floorplan check with its bad cases. Prints `N passed, N failed`. |
 | `make place` | Synthesis, scan flop swap, floorplan, power grid, placement with repair, reports and the picture |
 | `make scan cts route gds` | Scan chains, clock trees with repair in both modes, routing with the ECO stage, and the GDS, one stage at a time |
 | `make own-checks` | The project's own checks: four-state simulation, cell mix and hold buffers by cause, clock skew and insertion, and the scan shift through every chain |
 | `make signoff` | The whole flow to GDS, then `signoff run signoff/deframer.toml` and the own checks (hours) |
 | `make views` | The hand-off views from the final database: GDS, LEF abstract, Liberty for `func` and `shift` at SS, TT and FF, netlists with and without supply pins, SPEF, stand-alone SDC per mode and corner, pin table and hold buffers by cause; `make check-views` holds them to each other and to the RTL, and `make test-check-views` shows it refusing two bad views |
+| `make eco-ci` | ECO 1's design and bench checks on the patched copy (part of `make ci`) |
+| `make eco-source eco-synth eco-edit eco` | ECO 1: the patched copy, its synthesis, the edit of the released database with its route, and the repair in both modes |
+| `make eco-signoff` | ECO 1 on a built release 1.0: `signoff run signoff/deframer_eco.toml` and the own checks on the ECO's layout |
+| `make eco-views eco-check-views` | The hand-off views of the ECO's layout in `build/eco/views`, and their checks |
 | `make integration-tables` | Prints the clock insertion and port budget tables of `doc/integration.rst` from the views (`RUN` names the run in their captions) |
 
 `ROUTE_ITERATIONS` caps the detailed router's passes (64 by default). The release run took 1 h 52 min to the GDS at
@@ -113,7 +164,8 @@ global routes.
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | synthesis script and the Tcl flow, one file a stage |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `signoff/` | sign-off configuration of release 1.0 and of ECO 1, locked limits, pending items |
+| `eco/` | ECO 1: RTL, document and bench patches, the edit, repair and routing scripts, and their make targets |
 | `doc/` | specification, interface, design review, integration notes, generated pin table |
 | `runs/` | run table, run records, layout picture |
 | `tests/cases/` | bad inputs that the own checks must reject |
