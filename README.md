@@ -36,6 +36,8 @@ at most 500. `make eco-signoff` runs it all; `signoff/pending` lists what is ope
 |---|---|---|---|
 | Design and bench checks on the patched copy | pass | design 14/14, bench 18/18 | `make eco-ci`, commit `48cb9e3` |
 | Payload delivered at `fec_data` | at least 34.3 Gsymbol/s | 34.326 | the same run, bench `+test=workload` |
+| Coverage on the patched copy | at least 90% | lines 99.7%, branches 99.4% | `signoff run signoff/deframer_eco.toml --only coverage,mutants`, commit `a7c3a43` |
+| Mutants caught on the patched copy | at least 85%, and 70% in control | 28 of 30 (93.3%), 19 of 20 in control (95%); survivors 10, 11 and 106 | the same run |
 | Equivalence with the patched RTL's synthesis | pass | passed | `signoff run --only equiv,frozen` on the edit before routing |
 | Frozen ports, pins, pin order, outline, placement | pass | passed; `cells_added` 55, `cells_moved` 0, `cells_removed` 0 | the same run |
 | Router markers after the edit's route | none | 24 after two attempts | `eco/reroute.tcl`, `runs/eco_router.rst` |
