@@ -151,10 +151,13 @@ of lanes 1 and 6, lane 7's gate enable and clear among the packers of the north 
 bridge. Routed again from the same guides, each net took the same path, so a third attempt of five passes was
 stopped. The route of the ECO is therefore not closed, and no ECO database was written.
 
-The sequence as committed gives the attempts after the first a window over the nets that they strip, and lets the
-fourth attempt run all the passes that the flow allows, where the flow's own route needed nine to clear its markers.
-That form has not run. The other way open is to place the new cells where M2 is less crowded, since every remaining
-marker stands at a new cell or on a net of the change.
+The sequence of commit ``4bd98c5`` gives the attempts after the first a window over the nets that they strip, and
+lets the fourth attempt run every pass that the flow allows (capped at 20 in that run). From a clean clone of that
+commit, with release 1.0's build copied in, ``make eco-signoff THREADS=10 ROUTE_ITERATIONS=20`` routed the first
+attempt as before (901, 59, 35, 27, 27, 20) and the second, in a window of 163 by 178 gcells over 21 nets, to 340,
+45, 36, 24, 21 and 21 markers in 48 minutes. Its third attempt had just begun when the working time ran out, so the
+fourth never ran. The other way open is to place the new cells where M2 is less crowded, since every remaining marker
+stands at a new cell or on a net of the change.
 
 Not tried
 =========

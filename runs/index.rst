@@ -27,6 +27,7 @@ Back-end trial, length 16 placement   detailed route  -213.0/-190.5   after CTS 
 *ECO route, abutting cells*           ECO pass 2      not timed       n/a            n/a     n/a       145     +55 cells
 *ECO route, fill margins*             ECO pass 4      not timed       n/a            n/a     n/a       102     +55 cells
 *ECO route, rules off*                ECO, 2 tries    not timed       n/a            n/a     n/a       24      +55 cells
+*ECO route, windowed attempts*        ECO, 2 tries    not timed       n/a            n/a     n/a       21      +55 cells
 ====================================  ==============  ==============  =============  ======  ========  ======  ================
 
 The cell area is that of the synthesised cells on the floorplan, and after the clock tree that of the repaired
@@ -42,5 +43,5 @@ cells and area from the final database; the clock trim test's hold is that of ``
 ``runs/release_1_0.rst`` are read the same way; sign-off read their worst hold (``shift`` at FF) at +3.6 and +1.1 ps.
 ``runs/routed.png`` is the picture of the release 1.0 run. ``runs/placed.png`` is the picture of the last placed
 run, written by ``flow/image.tcl`` and scaled to 800 pixels wide.
-The three ECO rows are the routes of ECO 1's edit on the release 1.0 database (``runs/eco_router.rst``), with the
+The four ECO rows are the routes of ECO 1's edit on the release 1.0 database (``runs/eco_router.rst``), with the
 router's markers at their end. None was timed, since none wrote a database.

@@ -40,7 +40,7 @@ at most 500. `make eco-signoff` runs it all; `signoff/pending` lists what is ope
 | Mutants caught on the patched copy | at least 85%, and 70% in control | 28 of 30 (93.3%), 19 of 20 in control (95%); survivors 10, 11 and 106 | the same run |
 | Equivalence with the patched RTL's synthesis | pass | passed | `signoff run --only equiv,frozen` on the edit before routing |
 | Frozen ports, pins, pin order, outline, placement | pass | passed; `cells_added` 55, `cells_moved` 0, `cells_removed` 0 | the same run |
-| Router markers after the edit's route | none | 24 after two attempts | `eco/reroute.tcl`, `runs/eco_router.rst` |
+| Router markers after the edit's route | none | 24 after two attempts (commit `48cb9e3`); 21 after two with windowed later attempts (commit `4bd98c5`, third attempt cut off) | `eco/reroute.tcl`, `runs/eco_router.rst` |
 | Everything that needs the ECO's layout | as release 1.0 | not run | no ECO database |
 
 What was found on the way (`runs/eco_router.rst`, `runs/shift_hold_gap.rst`):
