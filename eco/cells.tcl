@@ -68,6 +68,80 @@ proc index_fill {} {
   dict for {y cells} $rows {
     dict set ::fill_rows $y [lsort -integer -index 0 $cells]
   }
+  index_m2
+}
+
+# Index, row by row, the signal wires on M2 and the vias that land on M2, each as {left right net}
+# A new cell's pins are on M1 and reach the router through M2 above them. In incremental mode the router does not
+# rip up a net that keeps its wires, so an untouched M2 wire over a new cell's pins left shorts that no pass
+# cleared (record *ECO router on the released layout*). place_in_fill therefore counts such wires at each free site.
+proc index_m2 {} {
+  set block [ord::get_db_block]
+  set rows [$block getRows]
+  set ::row_origin [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] yMin}]]
+  set ::row_height [[[lindex $rows 0] getSite] getHeight]
+  set entries {}
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $shape]} {
+        set item [$shape cget -shape]
+        if {[$item isVia]} {
+          set via [$item getTechVia]
+          if {$via eq "NULL" || [[$via getBottomLayer] getName] ni {M1 M2}} {
+            continue
+          }
+        } elseif {[[$item getTechLayer] getName] ne "M2"} {
+          continue
+        }
+        set box [$item getBox]
+        set first [expr {([$box yMin] - $::row_origin) / $::row_height}]
+        set last [expr {([$box yMax] - 1 - $::row_origin) / $::row_height}]
+        for {set row $first} {$row <= $last} {incr row} {
+          dict lappend entries $row [list [$box xMin] [$box xMax] $name]
+        }
+      }
+    }
+  }
+  set ::m2_rows {}
+  set ::m2_lefts {}
+  set ::m2_longest {}
+  dict for {row items} $entries {
+    set items [lsort -integer -index 0 $items]
+    dict set ::m2_rows $row $items
+    dict set ::m2_lefts $row [lmap item $items {lindex $item 0}]
+    dict set ::m2_longest $row [tcl::mathfunc::max {*}[lmap item $items {expr {[lindex $item 1] - [lindex $item 0]}}]]
+  }
+  puts "eco: [llength [join [dict values $::m2_rows]]] M2 wires and vias indexed"
+}
+
+# Return the nets of other M2 wires and vias over a span of a row, leaving out the nets that the change strips
+proc m2_nets {row_y left right} {
+  set row [expr {($row_y - $::row_origin) / $::row_height}]
+  if {![dict exists $::m2_rows $row]} {
+    return {}
+  }
+  set items [dict get $::m2_rows $row]
+  set index [lsearch -integer -sorted -bisect [dict get $::m2_lefts $row] [expr {$left - [dict get $::m2_longest $row]}]]
+  set nets {}
+  for {set i [expr {max(0, $index)}]} {$i < [llength $items]} {incr i} {
+    lassign [lindex $items $i] item_left item_right name
+    if {$item_left >= $right} {
+      break
+    }
+    if {$item_right > $left && ![dict exists $::touched $name]} {
+      dict set nets $name 1
+    }
+  }
+  return [dict keys $nets]
 }
 
 # Tell whether abutting fillers cover two sites beside an edge, going left (-1) or right (1) from an index
@@ -89,9 +163,26 @@ proc fill_margin {cells index step edge} {
   return [expr {$covered >= 2 * $::site_width}]
 }
 
+# Return the untouched nets with an M2 wire or via over a new cell or a site beside it, each with that reason
+# Those wires are stripped with the change, so that the router lays them again around the new cell's pins.
+proc nets_over_cells {names} {
+  set reasons {}
+  foreach name $names {
+    set box [[instance $name] getBBox]
+    foreach net [m2_nets [$box yMin] [expr {[$box xMin] - $::site_width}] [expr {[$box xMax] + $::site_width}]] {
+      if {![dict exists $reasons $net]} {
+        dict set reasons $net "an M2 wire or via over new cell $name"
+      }
+    }
+  }
+  return $reasons
+}
+
 # Place a new cell on the free sites nearest a point, taking out the fillers there
-# The fillers are two sites wide, so a cell of an odd number of sites leaves one site, which gets a filler of its
-# own.
+# Each net with an M2 wire or via over the sites, or one site beside them, counts as m2_cost of distance, so that a
+# free site with clear M2 tracks wins over a crowded one up to that much nearer. The fillers are two sites wide,
+# so a cell of an odd number of sites leaves one site, which gets a filler of its own.
+set m2_cost 5000
 proc place_in_fill {inst x y} {
   set block [ord::get_db_block]
   set width [[$inst getMaster] getWidth]
@@ -114,6 +205,11 @@ proc place_in_fill {inst x y} {
         continue
       }
       set distance [expr {abs($start + $width / 2 - $x) + abs($row_y - $y)}]
+      if {$distance >= $best_distance} {
+        continue
+      }
+      set crossing [llength [m2_nets $row_y [expr {$start - $::site_width}] [expr {$start + $width + $::site_width}]]]
+      set distance [expr {$distance + $crossing * $::m2_cost}]
       if {$distance < $best_distance} {
         set best_distance $distance
         set best [list $row_y $first [expr {$last - 1}] $start $end]

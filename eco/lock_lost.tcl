@@ -140,7 +140,9 @@ global_connect
 check_placement
 
 # Route the nets of the change
-eco_route_end [dict keys $touched] $eco/reports/eco_route_edit.rpt
+set crossing [nets_over_cells $added]
+puts "eco: [dict size $crossing] untouched nets have M2 wires or vias over the new cells"
+eco_route_end [dict keys $touched] $eco/reports/eco_route_edit.rpt $crossing
 check_supplies
 
 # Record the change: cells, fill taken out, and the chains with the new flops in place

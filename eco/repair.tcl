@@ -101,15 +101,15 @@ set resized {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name]} {
-    lassign [centre $inst] x y
-    $inst setPlacementStatus UNPLACED
-    place_in_fill $inst $x $y
-    lappend added $name
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
         dict set touched [[$iterm getNet] getName] [$iterm getNet]
       }
     }
+    lassign [centre $inst] x y
+    $inst setPlacementStatus UNPLACED
+    place_in_fill $inst $x $y
+    lappend added $name
   } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
     lappend resized $name
   }
@@ -119,7 +119,7 @@ global_connect
 check_placement
 puts "repair: $mode added [llength $added] buffers, swapped [llength $resized] cells, took out [llength $removed_fill] fill cells"
 if {[dict size $touched]} {
-  eco_route_end [dict keys $touched] $build/reports/eco_route_$stage_out.rpt
+  eco_route_end [dict keys $touched] $build/reports/eco_route_$stage_out.rpt [nets_over_cells $added]
 }
 check_supplies
 

@@ -90,6 +90,53 @@ proc eco_route_box_guides {name} {
   puts "reroute: $name has no guides from the global router, given a box over its pins"
 }
 
+# Return the signal nets with wires on M1 to M4 within a distance (dbu) of any of some boxes, leaving out some nets
+# Clock nets stay, so that the trees keep their wires.
+proc eco_route_nearby {boxes distance exclude} {
+  set block [ord::get_db_block]
+  set near {}
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [dict exists $exclude [$net getName]]} {
+      continue
+    }
+    $iterator begin $wire
+    set found 0
+    while {!$found && [$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $shape]} {
+        set item [$shape cget -shape]
+        if {[$item isVia]} {
+          set via [$item getTechVia]
+          if {$via eq "NULL" || [[$via getBottomLayer] getName] ni {M1 M2 M3}} {
+            continue
+          }
+        } elseif {[[$item getTechLayer] getName] ni {M1 M2 M3 M4}} {
+          continue
+        }
+        set item_box [$item getBox]
+        foreach box $boxes {
+          lassign $box left bottom right top
+          if {[$item_box xMax] >= $left - $distance && [$item_box xMin] <= $right + $distance
+              && [$item_box yMax] >= $bottom - $distance && [$item_box yMin] <= $top + $distance} {
+            set found 1
+            break
+          }
+        }
+        if {$found} {
+          break
+        }
+      }
+    }
+    if {$found} {
+      lappend near [$net getName]
+    }
+  }
+  return $near
+}
+
 # Route the changed nets and stop on any marker or open net
 # nets holds the names of the nets whose pins changed; reasons maps any other net that must be routed again to the
 # reason, which is printed. Every net that the incremental global route strips is reported too.
@@ -176,13 +223,14 @@ proc eco_route_end {nets report {reasons {}}} {
   }
   puts "reroute: [dict size $rules] nets run without their non-default rule"
 
-  # Route in attempts of five passes, stripping after each the nets that its markers name
+  # Route in attempts of five passes, stripping after each the nets that its markers name and the nets around them
   # In incremental mode the router does not rip up a net that keeps its wires, so a marker between a stripped net
   # and an untouched one, or an untouched wire over a new cell, stays until that net is stripped as well.
   # Each attempt after the first works in a window over the nets that it strips, since every marker lay on them,
   # and the last runs all the passes that the flow allows.
   set log [file rootname $report].log
   set attempts 4
+  set nearby 0.5
   set window [dict keys $stripped]
   for {set attempt 1} {1} {incr attempt} {
     set passes [expr {$attempt == $attempts ? $iterations : min($iterations, 5)}]
@@ -210,12 +258,28 @@ proc eco_route_end {nets report {reasons {}}} {
       }
     } elseif {[file exists $report]} {
       set file [open $report]
-      foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
+      set text [read $file]
+      close $file
+      foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
         if {$name ni {VDD VSS}} {
           dict set names $name "named by a marker of attempt $attempt"
         }
       }
-      close $file
+
+      # Strip the nets around each marker too
+      # Routed again alone, the nets that a marker names took the same paths twice, since the wires beside them
+      # stay fixed in incremental mode.
+      set boxes {}
+      set scale [[ord::get_db_block] getDbUnitsPerMicron]
+      foreach {match x1 y1 x2 y2} [regexp -all -inline \
+          {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+        lappend boxes [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $scale)}}]
+      }
+      set names_before [dict size $names]
+      foreach name [eco_route_nearby $boxes [expr {round($nearby * $scale)}] [dict merge $rules $names]] {
+        dict set names $name "within $nearby um of a marker of attempt $attempt"
+      }
+      puts "reroute: [llength $boxes] markers name [set names_before] nets, and [expr {[dict size $names] - $names_before}] more lie within $nearby um"
     }
     if {![dict size $names]} {
       break
