@@ -11,8 +11,9 @@ ECO_COPIED := rtl tb doc sim design.json
 # Inputs of each ECO stage, whose content decides whether it runs again
 INPUTS_ECO_SOURCE := $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv sim/*.sv doc/*.rst) design.json
 INPUTS_ECO_SYNTH := $(INPUTS_ECO_SOURCE) flow/synth.tcl
-INPUTS_ECO_EDIT := $(SETUP) eco/lock_lost.tcl eco/reroute.tcl
-INPUTS_ECO_REPAIR := $(SETUP) flow/corners.tcl flow/extract.tcl eco/repair.tcl eco/reroute.tcl \
+INPUTS_ECO_EDIT := $(SETUP) eco/lock_lost.tcl eco/cells.tcl eco/reroute.tcl eco/reroute_again.tcl
+INPUTS_ECO_REPAIR := $(SETUP) flow/corners.tcl flow/extract.tcl eco/repair.tcl eco/cells.tcl eco/reroute.tcl \
+  eco/reroute_again.tcl \
   $(SDC_FUNC) $(SDC_SHIFT)
 
 .PHONY: eco-source eco-synth eco-edit eco eco-gds eco-final eco-signoff eco-ci eco-own-checks eco-views \
@@ -57,22 +58,43 @@ define eco_stage
 	echo "eco $(1): $$(( $$(date +%s) - start )) s" | tee -a $(ECO)/logs/run_times.txt
 endef
 
+# Route again in up to three fresh sessions while the stage before left markers
+# $(1) is the stage's database and $(2) its router report without .rpt; $(2).nets lists the nets to route again.
+define eco_reroute
+	@for attempt in 1 2 3; do \
+	  [ -f $(2).nets ] || break; \
+	  $(MAKE) --no-print-directory eco-reroute-session ECO_DB=$(1) ECO_REPORT=$(2).rpt \
+	    ECO_LOG=$$(basename $(1) .odb)_again_$$attempt || exit 1; \
+	done; \
+	if [ -f $(2).nets ]; then echo "eco: markers left on $$(wc -l < $(2).nets) nets after three fresh sessions"; exit 1; fi
+endef
+
+.PHONY: eco-reroute-session
+eco-reroute-session:
+	$(call eco_stage,$(ECO_LOG),ECO_DB=$(ECO_DB) ECO_REPORT=$(ECO_REPORT) $(OPENROAD) -exit -no_init eco/reroute_again.tcl)
+	@grep "^reroute: pass\|markers name\|more nets\|no markers\|left in markers" $(ECO)/logs/$(ECO_LOG).log
+
 # Edit the released database and route the nets of the change
 $(ECO)/6_1_edit.odb: $(ECO)/eco-edit.stamp $(BUILD)/6_final.odb
+	rm -f $(ECO)/reports/eco_route_edit.nets
 	$(call eco_stage,6_1_edit,ECO=$(ECO) ECO_START=$(BUILD)/6_final.odb \
 	  ECO_CHAINS_IN=$(BUILD)/reports/scan_chains.txt $(OPENROAD) -exit -no_init eco/lock_lost.tcl)
 	@grep "^eco:\|^reroute:" $(ECO)/logs/6_1_edit.log
+	$(call eco_reroute,$(ECO)/6_1_edit.odb,$(ECO)/reports/eco_route_edit)
 
 # Repair each mode on the parasitics of the step before, then write the final views of the layout
 # Everything built from the ECO's database is removed with it, since the views below are made with -o.
 $(ECO)/6_final.odb: $(ECO)/eco-repair.stamp $(ECO)/6_1_edit.odb
 	rm -rf $(ECO)/views $(ECO)/views_checks $(ECO)/reports/routed.png $(ECO)/6_final.gds
+	rm -f $(ECO)/reports/eco_route_6_2_repair_func.nets $(ECO)/reports/eco_route_6_final.nets
 	$(call eco_stage,6_extract_edit,BUILD=$(ECO) STAGE=6_1_edit $(OPENROAD) -exit -no_init flow/extract.tcl)
 	$(call eco_stage,6_repair_func,BUILD=$(ECO) ECO_MODE=func ECO_IN=6_1_edit ECO_OUT=6_2_repair_func \
 	  $(OPENROAD) -exit -no_init eco/repair.tcl)
+	$(call eco_reroute,$(ECO)/6_2_repair_func.odb,$(ECO)/reports/eco_route_6_2_repair_func)
 	$(call eco_stage,6_extract_func,BUILD=$(ECO) STAGE=6_2_repair_func $(OPENROAD) -exit -no_init flow/extract.tcl)
 	$(call eco_stage,6_repair_shift,BUILD=$(ECO) ECO_MODE=shift ECO_IN=6_2_repair_func ECO_OUT=6_final \
 	  $(OPENROAD) -exit -no_init eco/repair.tcl)
+	$(call eco_reroute,$(ECO)/6_final.odb,$(ECO)/reports/eco_route_6_final)
 	$(call eco_stage,6_extract_final,BUILD=$(ECO) STAGE=6_final $(OPENROAD) -exit -no_init flow/extract.tcl)
 	@grep -h "^repair:\|^reroute:" $(ECO)/logs/6_repair_func.log $(ECO)/logs/6_repair_shift.log
 

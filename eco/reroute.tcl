@@ -137,9 +137,10 @@ proc eco_route_nearby {boxes distance exclude} {
   return $near
 }
 
-# Route the changed nets and stop on any marker or open net
+# Route the changed nets in this session, and leave a list of the nets that its markers name
 # nets holds the names of the nets whose pins changed; reasons maps any other net that must be routed again to the
-# reason, which is printed. Every net that the incremental global route strips is reported too.
+# reason, which is printed. Every net that the incremental global route strips is reported too. With markers left,
+# the nets that they name go to the file ROOT.nets beside the report, for eco_route_again in a session of its own.
 proc eco_route_end {nets report {reasons {}}} {
   set block [ord::get_db_block]
   set start [clock seconds]
@@ -178,18 +179,85 @@ proc eco_route_end {nets report {reasons {}}} {
   dict for {name reason} $stripped {
     puts "reroute: $name, $reason"
   }
-  set unguided {}
   foreach name [dict keys $stripped] {
     set net [$block findNet $name]
     if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend unguided $name
+      eco_route_box_guides $name
     }
   }
+  puts "reroute: [dict size $stripped] nets to route"
 
-  foreach name $unguided {
+  # Route them in five passes, the most that this session serves
+  set names [eco_route_attempt [dict keys $stripped] $report 5 0]
+  eco_route_left $names $report $start
+  return [dict keys $stripped]
+}
+
+# Route the nets that the last session's markers named, in a session of its own, and list any that are left
+# In one session the router kept reporting the same six markers however many nets around them were stripped, while
+# a fresh session that read the written database routed the same nets clean in two passes (record *ECO router on
+# the released layout*). Each attempt after the first therefore reads the database anew.
+proc eco_route_again {report} {
+  set block [ord::get_db_block]
+  set start [clock seconds]
+  set file [open [file rootname $report].nets]
+  set lines [split [string trimright [read $file] \n] \n]
+  close $file
+  set names {}
+  foreach line $lines {
+    set split [string first " " $line]
+    set name [string range $line 0 [expr {$split - 1}]]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "reroute: net $name of a marker is not in the database"
+    }
+    puts "reroute: $name, [string range $line [expr {$split + 1}] end]"
+    lappend names $name
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
     eco_route_box_guides $name
   }
-  puts "reroute: [dict size $stripped] nets to route"
+  set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
+  set left [eco_route_attempt $names $report $iterations 1]
+  eco_route_left $left $report $start
+  return $names
+}
+
+# Write the nets that markers name to ROOT.nets, or remove that file and check that every net has wires
+proc eco_route_left {names report start} {
+  set list [file rootname $report].nets
+  file delete $list
+  if {[dict size $names]} {
+    set file [open $list w]
+    dict for {name reason} $names {
+      puts $file "$name $reason"
+    }
+    close $file
+    puts "reroute: [dict size $names] nets left in markers after [expr {[clock seconds] - $start}] s, listed in $list"
+    return
+  }
+  set open {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [$net getWire] ne "NULL"} {
+      continue
+    }
+    lappend open [$net getName]
+  }
+  puts "reroute: no markers and [llength $open] open nets after [expr {[clock seconds] - $start}] s"
+  if {[llength $open]} {
+    error "reroute: [llength $open] nets without wires [lrange $open 0 4]"
+  }
+}
+
+# Route some nets in detail inside a window over them, and return the nets that the markers left name
+# With nearby set, the signal nets within 0.5 um of a marker are returned too, for a further attempt.
+proc eco_route_attempt {window report passes nearby} {
+  set block [ord::get_db_block]
 
   # Take the fillers out while the router runs, and put them back as they were
   # The flow routed its layout before it filled the rows, so the router sees the rows as it did then.
@@ -202,14 +270,6 @@ proc eco_route_end {nets report {reasons {}}} {
   }
   puts "reroute: [llength $fillers] fillers taken out"
 
-  # Route in detail with the settings of flow/detail_route.tcl, inside a window over the stripped nets
-  # Nets that keep their wires count as routed, so the first three passes route only the stripped nets, and the
-  # later passes work only where a marker stands. The first pass still visits every gcell of the window and loads
-  # the routed layout of each clip, about 22 GB on the whole die at 10 threads, as in the flow's own routing.
-  set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
-  set margin 7
-  set grid [$block getGCellGrid]
-  set full [list [$grid getGridPatternX 0] [$grid getGridPatternY 0]]
   # Take the non-default rules off while the router runs, and put them back after
   # The clock trees' root nets carry double spacing. Read back from their wires, their pin shapes on M1 and M2 stand
   # closer than that to the rails, which the router reported as 80 markers on untouched nets that it could not
@@ -223,105 +283,72 @@ proc eco_route_end {nets report {reasons {}}} {
   }
   puts "reroute: [dict size $rules] nets run without their non-default rule"
 
-  # Route in attempts of five passes, stripping after each the nets that its markers name and the nets around them
-  # In incremental mode the router does not rip up a net that keeps its wires, so a marker between a stripped net
-  # and an untouched one, or an untouched wire over a new cell, stays until that net is stripped as well.
-  # Each attempt after the first works in a window over the nets that it strips, since every marker lay on them,
-  # and the last runs all the passes that the flow allows.
+  # Route in detail with the settings of flow/detail_route.tcl, inside a window over the nets
+  # Nets that keep their wires count as routed, so the first passes route only the stripped nets, and the later
+  # passes work only where a marker stands. The first pass still visits every gcell of the window and loads the
+  # routed layout of each clip, about 22 GB on the whole die at 10 threads, as in the flow's own routing.
+  set grid [$block getGCellGrid]
+  set full [list [$grid getGridPatternX 0] [$grid getGridPatternY 0]]
+  eco_route_window [eco_route_boxes $window] $full 7
   set log [file rootname $report].log
-  set attempts 4
-  set nearby 0.5
-  set window [dict keys $stripped]
-  for {set attempt 1} {1} {incr attempt} {
-    set passes [expr {$attempt == $attempts ? $iterations : min($iterations, 5)}]
-    eco_route_window [eco_route_boxes $window] $full $margin
-    set failed [catch {tee -file $log [list detailed_route -output_drc $report -drc_report_iter_step 1 \
-      -droute_end_iter $passes -verbose 1]} message]
-    set file [open $log]
-    set text [read $file]
-    close $file
-    set pass 0
-    foreach {match count} [regexp -all -inline {Number of violations = (\d+)} $text] {
-      puts "reroute: attempt $attempt, pass $pass, $count markers"
-      incr pass
-    }
-    set names {}
-    if {$failed} {
-      foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-        set split [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-        dict set names [[[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet] getName] \
-          "pin $pin had no access point on attempt $attempt"
-      }
-      if {![dict size $names]} {
-        error "reroute: the router stopped on attempt $attempt: $message"
-      }
-    } elseif {[file exists $report]} {
-      set file [open $report]
-      set text [read $file]
-      close $file
-      foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-        if {$name ni {VDD VSS}} {
-          dict set names $name "named by a marker of attempt $attempt"
-        }
-      }
+  file delete $report
+  set failed [catch {tee -file $log [list detailed_route -output_drc $report -drc_report_iter_step 1 \
+    -droute_end_iter $passes -verbose 1]} message]
+  set file [open $log]
+  set text [read $file]
+  close $file
+  set pass 0
+  foreach {match count} [regexp -all -inline {Number of violations = (\d+)} $text] {
+    puts "reroute: pass $pass, $count markers"
+    incr pass
+  }
 
-      # Strip the nets around each marker too
-      # Routed again alone, the nets that a marker names took the same paths twice, since the wires beside them
-      # stay fixed in incremental mode.
-      set boxes {}
-      set scale [[ord::get_db_block] getDbUnitsPerMicron]
-      foreach {match x1 y1 x2 y2} [regexp -all -inline \
-          {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
-        lappend boxes [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $scale)}}]
-      }
-      set names_before [dict size $names]
-      foreach name [eco_route_nearby $boxes [expr {round($nearby * $scale)}] [dict merge $rules $names]] {
-        dict set names $name "within $nearby um of a marker of attempt $attempt"
-      }
-      puts "reroute: [llength $boxes] markers name [set names_before] nets, and [expr {[dict size $names] - $names_before}] more lie within $nearby um"
+  # Collect the nets that the markers name, or the nets of pins without access
+  set names {}
+  if {$failed} {
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      dict set names [[[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet] getName] \
+        "pin $pin had no access point"
     }
     if {![dict size $names]} {
-      break
+      error "reroute: the router stopped: $message"
     }
-    if {$attempt == $attempts} {
-      write_db [file rootname $report]_unfinished.odb
-      error "reroute: [dict size $names] nets still in markers after attempt $attempt"
+  } elseif {[file exists $report]} {
+    set file [open $report]
+    set marker_text [read $file]
+    close $file
+    foreach {match name} [regexp -all -inline {net:(\S+)} $marker_text] {
+      if {$name ni {VDD VSS}} {
+        dict set names $name "named by a marker"
+      }
     }
-    set window [dict keys $names]
+    set boxes {}
+    set scale [$block getDbUnitsPerMicron]
+    foreach {match x1 y1 x2 y2} [regexp -all -inline \
+        {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $marker_text] {
+      lappend boxes [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $scale)}}]
+    }
+    puts "reroute: [llength $boxes] markers name [dict size $names] nets"
 
-    # Strip those nets and give them guides
-    $grid resetGrid
-    $grid addGridPatternX {*}[lindex $full 0]
-    $grid addGridPatternY {*}[lindex $full 1]
-    dict for {name reason} $names {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        error "reroute: net $name of a marker is not in the database"
+    # Strip the nets around each marker too, once a fresh session has failed
+    if {$nearby} {
+      set named [dict size $names]
+      foreach name [eco_route_nearby $boxes [expr {round(0.5 * $scale)}] [dict merge $rules $names]] {
+        dict set names $name "within 0.5 um of a marker"
       }
-      dict set stripped $name $reason
-      puts "reroute: $name, $reason"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      foreach guide [$net getGuides] {
-        odb::dbGuide_destroy $guide
-      }
-      eco_route_box_guides $name
+      puts "reroute: [expr {[dict size $names] - $named}] more nets lie within 0.5 um of them"
     }
   }
 
-  # Put the non-default rules back
+  # Put the rules, the full gcell grid and the fillers back
   dict for {name rule} $rules {
     [$block findNet $name] setNonDefaultRule $rule
   }
-
-  # Restore the full gcell grid
   $grid resetGrid
   $grid addGridPatternX {*}[lindex $full 0]
   $grid addGridPatternY {*}[lindex $full 1]
-
-  # Put the fillers back
   foreach filler $fillers {
     lassign $filler name master x y orient
     set inst [odb::dbInst_create $block $master $name]
@@ -332,19 +359,5 @@ proc eco_route_end {nets report {reasons {}}} {
   global_connect
   unset -nocomplain ::fill_rows
   puts "reroute: [llength $fillers] fillers put back"
-
-  # Stop on any marker or any net left open
-  set open {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}
-        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [$net getWire] ne "NULL"} {
-      continue
-    }
-    lappend open [$net getName]
-  }
-  puts "reroute: $markers markers and [llength $open] open nets after [expr {[clock seconds] - $start}] s"
-  if {$markers > 0 || [llength $open] > 0} {
-    error "reroute: $markers markers, [llength $open] nets without wires [lrange $open 0 4]"
-  }
-  return [dict keys $stripped]
+  return $names
 }
