@@ -17,8 +17,8 @@ gds = "$eco/6_final.gds"
 [frozen]
 start = "$build/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "new cells take the fill cells in their sites, which eco/lock_lost.tcl and eco/repair.tcl take out and list in the ECO's reports (eco_cells*.txt); no other released cell moves or goes"
+# New cells take the fill cells in their sites, which eco/lock_lost.tcl and eco/repair.tcl list in the ECO's reports
+# (eco_cells*.txt). The placement item does not count fill, and an except list naming it fails as matching no change.
 
 [[goal]]
 figure = "cells_moved"
