@@ -4,6 +4,10 @@
 eco_default_goal := $(.DEFAULT_GOAL)
 
 ECO ?= $(BUILD_ROOT)/eco
+
+# The release rules that ECO_MAKE runs on the ECO's folder would meet these rules for the same files
+ifneq ($(abspath $(BUILD)),$(abspath $(ECO)))
+
 ECO_SOURCE := $(ECO)/source
 ECO_PATCHES := eco/lock_lost.patch eco/lock_lost_bench.patch
 ECO_COPIED := rtl tb doc sim design.json
@@ -133,5 +137,7 @@ eco-own-checks: $(ECO)/6_final.odb $(ECO_SOURCE)/design.json
 # The ECO's design and bench checks on the patched copy, for CI
 eco-ci: $(ECO_SOURCE)/design.json
 	signoff run signoff/deframer_eco.toml -D eco=$(ECO) --only design,bench --out $(CI_OUT)/ci_eco -j 6
+
+endif
 
 .DEFAULT_GOAL := $(eco_default_goal)
