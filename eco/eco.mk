@@ -128,8 +128,10 @@ eco-signoff: $(ECO)/6_final.gds eco-final $(ECO)/1_synth.v
 	signoff run signoff/deframer_eco.toml -D build=$(BUILD) -D eco=$(ECO) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco-own-checks
 
+# -o keeps that make from the stages behind the ECO's files, whose stamps would hash the patched copy's RTL list.
 eco-own-checks: $(ECO)/6_final.odb $(ECO_SOURCE)/design.json
-	$(MAKE) --no-print-directory own-checks CHECKS_DIR=$(ECO_CHECKS) \
+	$(MAKE) --no-print-directory -o $(ECO)/6_final.odb -o $(ECO)/6_final.v -o $(ECO)/6_final.def \
+	  -o $(ECO)/6_final.spef own-checks CHECKS_DIR=$(ECO_CHECKS) \
 	  RTL_FILES="$$(jq -r '.files[]' $(ECO_SOURCE)/design.json)" XCHECK_NETLIST=$(ECO)/6_final.v \
 	  CELL_MIX_DATABASE=$(ECO)/6_final.odb CLOCK_TREE_DATABASE=$(ECO)/6_final.odb CLOCK_TREE_SPEF=$(ECO)/6_final.spef \
 	  SCAN_NETLIST=$(ECO)/6_final.v SCAN_CHAINS=$(ECO)/reports/scan_chains.txt

@@ -159,9 +159,78 @@ attempt as before (901, 59, 35, 27, 27, 20) and the second, in a window of 163 b
 fourth never ran. The other way open is to place the new cells where M2 is less crowded, since every remaining marker
 stands at a new cell or on a net of the change.
 
+Second round: sites, stripped neighbours and fresh sessions
+===========================================================
+
+Crowded sites
+-------------
+
+A count of the wires over the new cells' footprints on the edit before routing showed why the markers stayed near the
+new cells. No new cell had an M1 wire over it, but 42 of the 55 had other nets' M2 wires or vias over their pins (up
+to six nets a cell), and 216 untouched nets crossed them on M1 to M3 in all. Since incremental mode does not rip up those
+nets, the new pins' access on M2 was blocked. ``eco/cells.tcl`` now indexes every signal wire and via on M2 by row,
+and ``place_in_fill`` adds 5 um to a site's distance for each untouched net over it or one site beside it. On the
+same edit, 51 of the 55 cells then have no M2 wire of another net over them. Of the other four, one is crossed by a
+net of the change, and the three untouched nets that cross three core-bridge pairs (``u_registers/_0134_``,
+``_0135_`` and ``core_config_data[152]``) are stripped with the change and printed with that reason. Nine cells kept
+their sites, and the others moved by up to 11.6 um (x plus y).
+
+=================================  ====================  =====================
+Figure                             Nearest sites         Sites with clear M2
+=================================  ====================  =====================
+Cells with another net's M2 over   42 of 55              4 of 55
+Other nets over new cells          216 (M1 to M3)        145 (M1 to M3)
+Markers after the first attempt    20 (five passes)      6 (five passes)
+=================================  ====================  =====================
+
+Six markers that the session kept
+---------------------------------
+
+The first attempt then went 951, 81, 43, 9, 6 and 6 markers. All six lay on three scan-enable nets that the new flops
+join (``net334`` of lane 0, ``net313`` of lane 3, ``net402`` of lane 7, each a leaf of the scan-enable tree with 57 to
+74 pins) and on ``u_lanes/g_lane[3].u_lock/_097_``: a short with VSS on M3 at (12.83, 61.00), a short on M2 at
+(41.61, 80.95), a cut spacing on V3 at (92.41, 70.78) and three recheck marks. In the same session, three more
+runs stripped and routed again the four nets alone (75, 19, 11, 6, 6, 6), the four with the 102 signal nets within
+0.5 um of a marker (1,075, 56, 31, 6, 6, 6, in a window of 204 by 173 gcells), and the four with 73 such nets. Each
+ended with the same six markers at the same coordinates, so stripping more nets around them did not help.
+
+The database that the third run wrote (``eco_route_edit_unfinished.odb``) does not hold the shapes that the markers
+name. ``net402`` has no wire or via within 0.6 um of its V3 marker, ``_097_`` has no M2 at (41.61, 80.95), and
+``net334`` has no M3 at (12.83, 61.00). ``check_drc`` of the router on that database, in boxes of 8 to 14 um around
+each marker, found none of the six and four marks elsewhere (M2 spacing and end-of-line on one stripped net,
+``u_lanes/g_lane[1].u_lock/u_correlator/chunk_mismatch[144]``, at (15.72, 60.39)). A new session that read this
+database, stripped those five nets and routed them in a window of 173 by 49 gcells went 56 and then 0 markers, in
+2 passes and about 8 minutes at 8 threads with a peak of 21 GB.
+
+The markers therefore live in the router's state within one session, not in the layout. A session routes once:
+``eco_route_end`` lists the nets of any markers left in ``ROOT.nets`` beside its report, and make runs
+``eco/reroute_again.tcl`` in up to three fresh sessions on the database that the stage wrote. Each reads the
+database, strips the listed nets and routes them in a window with every pass that the flow allows. A fresh session
+that still leaves markers lists their nets and the signal nets within 0.5 um for the next. Make fails when markers
+are left after the third.
+
+With that sequence (commit ``f8bbe45``, ``make eco THREADS=12``), the edit's session ended at the same six markers
+after 1,194 s, and the first fresh session routed their four nets in 13, 5 and 0 markers, with no open net, in
+1,159 s and a peak of 37 GB. The route of ECO 1 is closed. It routed 141 nets: 137 whose pins changed, three that
+crossed new cells on M2, and ``_097_``. The run is recorded in *ECO 1 on release 1.0: lock-lost bit*.
+
+=================================  ==================  ==================  ==================
+Figure                             Clear M2 sites      Neighbours too      Fresh session
+=================================  ==================  ==================  ==================
+Commit                             ``497987a`` (1)     ``497987a``         ``f8bbe45``
+First attempt, markers per pass    951, 81, 43, 9,     951, 81, 43, 9,     951, 81, 43, 9,
+                                   6, 6                6, 6                6, 6
+Second attempt                     75, 19, 11, 6,      1,075, 56, 31, 6,   13, 5, 0 (new
+                                   6, 6 (4 nets)       6, 6 (106 nets)     session, 4 nets)
+Markers at the end                 6, stopped          6, stopped          0
+=================================  ==================  ==================  ==================
+
+(1) Without the stripping of neighbours, which the same commit added.
+
 Not tried
 =========
 
 - Lowering the router's memory per clip. ``MALLOC_ARENA_MAX=2`` was tried once and only slowed pin access.
 - Cells in the north band, and changes with many sinks there.
 - Editing ``flow/eco.tcl``, which belongs to the frozen release 1.0 flow and still clears every net's guides.
+- Finding which part of the router's state keeps the six markers within a session.

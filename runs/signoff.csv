@@ -13,3 +13,17 @@ deframer,setup_slack_ns,0.014106
 deframer,synth_cells,49279
 deframer,timed_endpoints,38552
 deframer,wire_length_um,452237
+deframer_eco,bench_payload_gsps,34.326
+deframer_eco,cell_area_um2,8029.38
+deframer_eco,core_area_um2,18559.8
+deframer_eco,die_area_um2,19172.6
+deframer_eco,excepted_endpoints,1158
+deframer_eco,exceptions,20
+deframer_eco,hold_slack_ns,0.001341
+deframer_eco,max_delays_ns,0.888889
+deframer_eco,period_ns,0.888889
+deframer_eco,power_mw,116.654
+deframer_eco,setup_slack_ns,0.014107
+deframer_eco,synth_cells,49149
+deframer_eco,timed_endpoints,38584
+deframer_eco,wire_length_um,454742

@@ -16,10 +16,14 @@ SRAMs as mirrored pairs around two channels in the east half.
 
 ## Status
 
-Release 1.0 is signed off (below). ECO 1, which would make release 1.1, is **not signed off**: its function, bench,
-netlist edit and sign-off configuration are in place, but its route is not closed, so no ECO database exists.
+Release 1.0 is signed off (below). ECO 1, the candidate for release 1.1, has a routed layout with zero router
+markers, and its sign-off configuration gave `SIGNOFF PASS deframer_eco: 29 passed` on it in the working checkout,
+where the own checks passed too. It has not yet had the run from a clean checkout that would make it release 1.1, so
+**release 1.1 does not exist yet**.
 
-### ECO 1: lock-lost bit (release 1.1, open)
+### ECO 1: lock-lost bit (release 1.1 candidate)
+
+![ECO 1 layout, new cells and their nets highlighted](runs/routed_eco.png)
 
 ECO 1 adds bit 3 of `LANE_STATUS[s]`, a sticky lock-lost bit per lane, on the released layout. The frozen RTL, bench
 and flow stay as they are, so `make signoff` still rebuilds release 1.0. The RTL and document change is
@@ -30,18 +34,32 @@ cells: per lane a scan flop (`u_lanes/g_lane[s].lock_lost_reg`) on the lane's ga
 that opens the lane's clock gate on its clear, and in the core bridge four `AO22`, an `OR4`, an `AO21` and an inverter
 for bit 3 of the snapshot. `signoff/deframer_eco.toml` includes the locked limits unchanged, keeps ports, pins, pin
 order, outline and placement frozen, and has the goals `cells_moved` 0, `cells_added` at most 200 and `nets_rerouted`
-at most 500. `make eco-signoff` runs it all; `signoff/pending` lists what is open.
+at most 500. `make eco-signoff` runs it and the own checks, and `make eco-check-views` builds and checks the views.
+
+The picture is the ECO's final layout (`eco/image.tcl`, scaled to 800 pixels), with the new cells and their nets
+highlighted over the dimmed layout. The figures below come from `make eco` at commit `f8bbe45` and `make eco-signoff`
+and `make eco-check-views` at commit `b6e1212` in the working checkout (`runs/eco_1.rst`), except where a row names
+another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Design and bench checks on the patched copy | pass | design 14/14, bench 18/18 | `make eco-ci`, commit `48cb9e3` |
-| Payload delivered at `fec_data` | at least 34.3 Gsymbol/s | 34.326 | the same run, bench `+test=workload` |
+| Design and bench checks on the patched copy | pass | design 14/14, bench 18/18 | `signoff run`, design and bench |
+| Payload delivered at `fec_data` | at least 34.3 Gsymbol/s | 34.326 | `signoff run`, bench `+test=workload` |
 | Coverage on the patched copy | at least 90% | lines 99.7%, branches 99.4% | `signoff run signoff/deframer_eco.toml --only coverage,mutants`, commit `a7c3a43` |
 | Mutants caught on the patched copy | at least 85%, and 70% in control | 28 of 30 (93.3%), 19 of 20 in control (95%); survivors 10, 11 and 106 | the same run |
-| Equivalence with the patched RTL's synthesis | pass | passed | `signoff run --only equiv,frozen` on the edit before routing |
-| Frozen ports, pins, pin order, outline, placement | pass | passed; `cells_added` 55, `cells_moved` 0, `cells_removed` 0 | the same run |
-| Router markers after the edit's route | none | 24 after two attempts (commit `48cb9e3`); 21 after two with windowed later attempts (commit `4bd98c5`, third attempt cut off) | `eco/reroute.tcl`, `runs/eco_router.rst` |
-| Everything that needs the ECO's layout | as release 1.0 | not run | no ECO database |
+| Equivalence with the patched RTL's synthesis | pass | 6 of 6 items | `signoff run`, equiv |
+| Frozen ports, pins, pin order, outline, placement | pass | 5 of 5 items; `cells_added` 55, `cells_moved` 0, `cells_removed` 0, `cells_resized` 0, `nets_rerouted` 170 | `signoff run`, frozen and goals |
+| Router markers after the ECO's route | none | 0 (six left in the edit's session, then 13, 5, 0 in a fresh session) | `eco/reroute.tcl`, `runs/eco_router.rst` |
+| Setup slack, routed and extracted | at least 0 | func: +14.1 ps (SS), +214.3 (TT), +283.2 (FF); `clk_core` at SS +53.4 (release +57.0) | `signoff run`, slack; `flow/timing.tcl` |
+| Hold slack, routed and extracted | at least 0 | func: +26.2 / +13.9 / +6.2 ps; shift: +14.3 / +8.0 / +1.3 ps (SS / TT / FF) | `signoff run`, slack |
+| Insertion delay, `clk_core` and `clk_fec` | at most 350 ps | 246.4 ps, 221.7 ps (SS) | `scripts/clock_tree.tcl` on the ECO's SPEF |
+| Skew, SRAM pins included | at most 80 ps | `clk_core` 66.1 / 55.0 / 50.1 ps, `clk_fec` 56.5 / 45.5 / 43.9 ps (SS / TT / FF) | `scripts/clock_tree.tcl` on the ECO's SPEF |
+| Hold buffers added by the ECO | at most 8% of cell area in all | none added; 3.54% of standard-cell area in all (shift 0.94, SRAM pins 0.12, crossings 0.01, functional 2.48), as at release | `eco/repair.tcl`, `scripts/cell_mix.tcl` |
+| SLVT cells | at most 25% | 3.4% (1,908 of 56,630 cells) | `scripts/cell_mix.tcl` |
+| Static IR drop | at most 3% per rail | 2.35% VDD, 2.02% VSS at 116.7 mW | `signoff run`, ir |
+| Sign-off of the ECO | SIGNOFF PASS | `SIGNOFF PASS deframer_eco: 29 passed` (DRC, LVS, routing, equiv and frozen among them); not from a clean checkout | `signoff run signoff/deframer_eco.toml --record`, commit `b6e1212` and the working copy |
+| Own checks on the ECO's layout | pass | four-state simulation of RTL and netlist, cell mix, clock trees in both modes at SS, TT and FF, and the scan flush through all eight chains passed | `make eco-own-checks`, the working copy of commit `b6e1212` |
+| Views and `check-views` | pass | `check_views` PASS on the 19 views, pin table identical to release 1.0's, both bad cases refused | `make eco-check-views`, commit `b6e1212` |
 
 What was found on the way (`runs/eco_router.rst`, `runs/shift_hold_gap.rst`):
 
@@ -51,16 +69,22 @@ What was found on the way (`runs/eco_router.rst`, `runs/shift_hold_gap.rst`):
 - The router's first pass costs what a full route's costs on this layout (13 minutes and about 22 GB at 12 threads),
   which is its normal size and not a stall.
 - The clock roots' double-spacing rules made the router read 80 markers on untouched nets, and in incremental mode
-  it does not rip up a net that keeps its wires. With the rules off for the route and the markers' nets stripped,
-  the edit's route fell from 901 markers to 20, and then stayed at 24 around four new flops and the nets of the
-  change.
+  it does not rip up a net that keeps its wires. The rules are off while the ECO's router runs.
+- Untouched M2 wires over the new cells' pins blocked their access. New cells now go to free sites with clear M2
+  tracks, which took the first attempt from 20 markers to 6.
+- The last six markers lived in the router's state within one session: the written database did not hold the shapes
+  that they named, and a fresh session routed their nets clean in two passes. Attempts after the first now run in
+  fresh sessions.
 - The shift hold gap between sign-off and `flow/timing.tcl` comes from the shift SDC's reference register, which the
   flow picks with the lane registers out of the mean (a clock-gate arc disabled by SE, and the SPEF read after the
   SDC). Read as sign-off reads it, every shift hold endpoint agreed to 0.001 ps. The ECO's repair reads that way.
+- The frozen check does not count fill under `placement`, and it fails an `except` list that names fill as matching
+  no change, so the fill taken out under new cells is listed in the ECO's reports (`eco_cells*.txt`) and not under
+  `except`.
 
-Still open for release 1.1: the route (a longer last attempt, or cells placed where M2 is less crowded), then the
-repair, views, sign-off and own checks on the ECO's layout. The README rows of release 1.0 on mutants and cells now
-give the caught counts and both cell counts.
+Still open for release 1.1: the run from a clean checkout, with release 1.0's build in place (`make eco-signoff
+SIGNOFF_FLAGS=--record`, then `make eco-check-views`), whose commit becomes release 1.1. The runs above were made in
+the working checkout, partly with uncommitted changes to records and to the own checks' rule, and are not that run.
 
 ### Release 1.0
 
