@@ -210,7 +210,7 @@ that still leaves markers lists their nets and the signal nets within 0.5 um for
 are left after the third.
 
 With that sequence (commit ``f8bbe45``, ``make eco THREADS=12``), the edit's session ended at the same six markers
-after 1,194 s, and the first fresh session routed their four nets in 13, 5 and 0 markers, with no open net, in
+after 1,194 s, and the first fresh session routed their four nets in 69, 13, 5 and 0 markers, with no open net, in
 1,159 s and a peak of 37 GB. The route of ECO 1 is closed. It routed 141 nets: 137 whose pins changed, three that
 crossed new cells on M2, and ``_097_``. The run is recorded in *ECO 1 on release 1.0: lock-lost bit*.
 
@@ -220,7 +220,7 @@ Figure                             Clear M2 sites      Neighbours too      Fresh
 Commit                             ``497987a`` (1)     ``497987a``         ``f8bbe45``
 First attempt, markers per pass    951, 81, 43, 9,     951, 81, 43, 9,     951, 81, 43, 9,
                                    6, 6                6, 6                6, 6
-Second attempt                     75, 19, 11, 6,      1,075, 56, 31, 6,   13, 5, 0 (new
+Second attempt                     75, 19, 11, 6,      1,075, 56, 31, 6,   69, 13, 5, 0 (new
                                    6, 6 (4 nets)       6, 6 (106 nets)     session, 4 nets)
 Markers at the end                 6, stopped          6, stopped          0
 =================================  ==================  ==================  ==================

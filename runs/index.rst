@@ -31,6 +31,7 @@ Back-end trial, length 16 placement   detailed route  -213.0/-190.5   after CTS 
 *ECO route, clear M2 sites*           ECO, 2 tries    not timed       n/a            n/a     n/a       6       +55 cells
 *ECO route, neighbours stripped*      ECO, 2 tries    not timed       n/a            n/a     n/a       6       +55 cells
 *ECO 1 on release 1.0*                GDS, signoff    +53.4 / +14.1   0 / 0          +2.7    n/a       0       +55 cells
+*ECO 1 on release 1.0*, release run   GDS, signoff    +53.4 / +14.1   0 / 0          +2.7    n/a       0       +55 cells
 ====================================  ==============  ==============  =============  ======  ========  ======  ================
 
 The cell area is that of the synthesised cells on the floorplan, and after the clock tree that of the repaired
@@ -47,5 +48,6 @@ cells and area from the final database; the clock trim test's hold is that of ``
 ``runs/routed.png`` is the picture of the release 1.0 run. ``runs/placed.png`` is the picture of the last placed
 run, written by ``flow/image.tcl`` and scaled to 800 pixels wide.
 The ECO rows are the routes of ECO 1's edit on the release 1.0 database (``runs/eco_router.rst``), with the
-router's markers at their end. Only the last wrote a database; its timing is ``flow/timing.tcl`` on the ECO's SPEF,
-with hold the worst of both modes (``shift`` at FF), and its record is ``runs/eco_1.rst``.
+router's markers at their end. Only the last two wrote a database; their timing is ``flow/timing.tcl`` on the ECO's SPEF,
+with hold the worst of both modes (``shift`` at FF), and their record is ``runs/eco_1.rst``. The release run is the
+clean clone of commit ``e144165`` that made release 1.1, recorded in the same file.

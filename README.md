@@ -16,12 +16,13 @@ SRAMs as mirrored pairs around two channels in the east half.
 
 ## Status
 
-Release 1.0 is signed off (below). ECO 1, the candidate for release 1.1, has a routed layout with zero router
-markers, and its sign-off configuration gave `SIGNOFF PASS deframer_eco: 29 passed` on it in the working checkout,
-where the own checks passed too. It has not yet had the run from a clean checkout that would make it release 1.1, so
-**release 1.1 does not exist yet**.
+**Release 1.1 is commit `e144165`**, signed off: ECO 1, a sticky lock-lost bit per lane, placed and routed on
+release 1.0's layout. `make eco-signoff` from a clean clone of that commit, with release 1.0's build in place, gave
+`SIGNOFF PASS deframer_eco: 28 passed` (`signoff` 1.6d), the own checks passed on the ECO's layout, and `make
+eco-check-views` passed on its views (`runs/eco_1.rst`, Release run). Release 1.0 (commit `bc1970d`) stays signed off
+below, and `make signoff` still rebuilds it. `signoff/pending` is empty.
 
-### ECO 1: lock-lost bit (release 1.1 candidate)
+### Release 1.1: ECO 1, lock-lost bit
 
 ![ECO 1 layout, new cells and their nets highlighted](runs/routed_eco.png)
 
@@ -36,20 +37,21 @@ for bit 3 of the snapshot. `signoff/deframer_eco.toml` includes the locked limit
 order, outline and placement frozen, and has the goals `cells_moved` 0, `cells_added` at most 200 and `nets_rerouted`
 at most 500. `make eco-signoff` runs it and the own checks, and `make eco-check-views` builds and checks the views.
 
-The picture is the ECO's final layout (`eco/image.tcl`, scaled to 800 pixels), with the new cells and their nets
-highlighted over the dimmed layout. The figures below come from `make eco` at commit `f8bbe45` and `make eco-signoff`
-and `make eco-check-views` at commit `b6e1212` in the working checkout (`runs/eco_1.rst`), except where a row names
-another run.
+The picture is the ECO's final layout (`eco/image.tcl`, scaled to 800 pixels; the release run drew the same pixels),
+with the new cells and their nets highlighted over the dimmed layout. The figures below come from the release run:
+`make eco-signoff THREADS=12 SIGNOFF_FLAGS="-j 10 --record"` and then `make eco-check-views THREADS=4` in a clean
+clone of commit `e144165` (`runs/eco_1.rst`), except where a row names another run. An earlier run in the working
+checkout (`make eco` at `f8bbe45`, sign-off at `b6e1212`) gave the same figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Design and bench checks on the patched copy | pass | design 14/14, bench 18/18 | `signoff run`, design and bench |
 | Payload delivered at `fec_data` | at least 34.3 Gsymbol/s | 34.326 | `signoff run`, bench `+test=workload` |
-| Coverage on the patched copy | at least 90% | lines 99.7%, branches 99.4% | `signoff run signoff/deframer_eco.toml --only coverage,mutants`, commit `a7c3a43` |
-| Mutants caught on the patched copy | at least 85%, and 70% in control | 28 of 30 (93.3%), 19 of 20 in control (95%); survivors 10, 11 and 106 | the same run |
+| Coverage on the patched copy | at least 90% | lines 99.7% (770 of 772), branches 99.4% (327 of 329) | `signoff run`, coverage; the same on an earlier `--only coverage,mutants` run at `a7c3a43` |
+| Mutants caught on the patched copy | at least 85%, and 70% in control | 28 of 30 (93.3%), 19 of 20 in control (95%); survivors 10, 11 and 106 | `signoff run`, mutants |
 | Equivalence with the patched RTL's synthesis | pass | 6 of 6 items | `signoff run`, equiv |
 | Frozen ports, pins, pin order, outline, placement | pass | 5 of 5 items; `cells_added` 55, `cells_moved` 0, `cells_removed` 0, `cells_resized` 0, `nets_rerouted` 170 | `signoff run`, frozen and goals |
-| Router markers after the ECO's route | none | 0 (six left in the edit's session, then 13, 5, 0 in a fresh session) | `eco/reroute.tcl`, `runs/eco_router.rst` |
+| Router markers after the ECO's route | none | 0 (six left in the edit's session, then 69, 13, 5, 0 in a fresh session) | `eco/reroute.tcl`, `runs/eco_router.rst` |
 | Setup slack, routed and extracted | at least 0 | func: +14.1 ps (SS), +214.3 (TT), +283.2 (FF); `clk_core` at SS +53.4 (release +57.0) | `signoff run`, slack; `flow/timing.tcl` |
 | Hold slack, routed and extracted | at least 0 | func: +26.2 / +13.9 / +6.2 ps; shift: +14.3 / +8.0 / +1.3 ps (SS / TT / FF) | `signoff run`, slack |
 | Insertion delay, `clk_core` and `clk_fec` | at most 350 ps | 246.4 ps, 221.7 ps (SS) | `scripts/clock_tree.tcl` on the ECO's SPEF |
@@ -57,9 +59,9 @@ another run.
 | Hold buffers added by the ECO | at most 8% of cell area in all | none added; 3.54% of standard-cell area in all (shift 0.94, SRAM pins 0.12, crossings 0.01, functional 2.48), as at release | `eco/repair.tcl`, `scripts/cell_mix.tcl` |
 | SLVT cells | at most 25% | 3.4% (1,908 of 56,630 cells) | `scripts/cell_mix.tcl` |
 | Static IR drop | at most 3% per rail | 2.35% VDD, 2.02% VSS at 116.7 mW | `signoff run`, ir |
-| Sign-off of the ECO | SIGNOFF PASS | `SIGNOFF PASS deframer_eco: 29 passed` (DRC, LVS, routing, equiv and frozen among them); not from a clean checkout | `signoff run signoff/deframer_eco.toml --record`, commit `b6e1212` and the working copy |
-| Own checks on the ECO's layout | pass | four-state simulation of RTL and netlist, cell mix, clock trees in both modes at SS, TT and FF, and the scan flush through all eight chains passed | `make eco-own-checks`, the working copy of commit `b6e1212` |
-| Views and `check-views` | pass | `check_views` PASS on the 19 views, pin table identical to release 1.0's, both bad cases refused | `make eco-check-views`, commit `b6e1212` |
+| Sign-off of the ECO | SIGNOFF PASS | `SIGNOFF PASS deframer_eco: 28 passed` (DRC, LVS, routing, equiv and frozen among them); `lock` N/A in the clone, `signoff lock` passed in the working checkout | `make eco-signoff`, clean clone of `e144165` |
+| Own checks on the ECO's layout | pass | four-state simulation of RTL and netlist, cell mix, clock trees in both modes at SS, TT and FF, and the scan flush through all eight chains passed | `make eco-own-checks` within `make eco-signoff`, clean clone of `e144165` |
+| Views and `check-views` | pass | `check_views` PASS on the 19 views, pin table identical to release 1.0's, both bad cases refused | `make eco-check-views`, clean clone of `e144165` |
 
 What was found on the way (`runs/eco_router.rst`, `runs/shift_hold_gap.rst`):
 
@@ -82,9 +84,17 @@ What was found on the way (`runs/eco_router.rst`, `runs/shift_hold_gap.rst`):
   no change, so the fill taken out under new cells is listed in the ECO's reports (`eco_cells*.txt`) and not under
   `except`.
 
-Still open for release 1.1: the run from a clean checkout, with release 1.0's build in place (`make eco-signoff
-SIGNOFF_FLAGS=--record`, then `make eco-check-views`), whose commit becomes release 1.1. The runs above were made in
-the working checkout, partly with uncommitted changes to records and to the own checks' rule, and are not that run.
+Open in release 1.1 (none of them fails a check):
+
+- The frozen check's `except` does not list the 269 fill cells taken out under the new cells, as the ECO's brief
+  asked: the check does not count fill under `placement`, and it fails an `except` entry that matches no change. They
+  are listed in the ECO's reports (`eco_cells*.txt`).
+- The code that walks a net's wire shapes is repeated in `eco/cells.tcl` and `eco/reroute.tcl`; it was left as run,
+  since any edit of those scripts would rebuild the ECO.
+- Mutant survivors 10, 11 and 106 stay (see below). Release 1.0's weaknesses 3 to 7 apply to the ECO's layout as
+  well. Of weakness 2, the ECO's repair reads shift hold as sign-off does, while `flow/timing.tcl` still reads it
+  higher (+2.7 against +1.3 ps at FF). Weakness 1 is settled in the ECO's own script; the frozen release flow keeps
+  its Vt-only stage.
 
 ### Release 1.0
 
@@ -92,7 +102,7 @@ Signed off. **Release 1.0 is commit `bc1970d`.** `make signoff THREADS=12 SIGNOF
 of that commit gave `SIGNOFF PASS deframer: 27 passed` (`signoff` 1.6d), the own checks passed on its layout, and
 `make views` built the 19 hand-off views, which `make check-views` passed. `signoff/pending` was empty. The run is
 recorded in `runs/release_1_0.rst`, and `runs/signoff.csv` holds its figures. Later commits leave the release's
-RTL, bench and flow as they are. `signoff/pending` now holds only the open rows of ECO 1.
+RTL, bench and flow as they are.
 
 The figures below are from that run.
 
@@ -179,6 +189,8 @@ it to a cache by hand if you like).
 
 `ROUTE_ITERATIONS` caps the detailed router's passes (64 by default). The release run took 1 h 52 min to the GDS at
 12 threads (detailed routing 52 minutes), and `signoff run` another 26 minutes.
+The release 1.1 run (`make eco-signoff` with release 1.0's build in place) took 1 h 41 min at 12 threads, 45 minutes
+of it for the ECO's edit, route and repair, and `make eco-check-views` another 14 minutes.
 `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. The clock trim runs in `flow/route.tcl` on the
 global routes.
 
