@@ -160,8 +160,8 @@ The mutant survivors are listed as weaknesses. Survivors 10, 11 and 106 need a 3
 deposits state inside the design. Survivor 17 (lane 1's clock gate held open) changes no port: a disabled lane is held
 in reset, and nothing reads the registers that the extra edges reload. `make ci` (`.ci/run`) passed on clean clones
 of commits `bc1970d` (595 s) and `eb9295d` (575 s), 4 passed and 0 failed, and with ECO 1's design and bench
-checks added on clean clones of `4bd98c5` (977 s beside a router run) and `9a2e7ba` (526 s), 5 passed and 0 failed
-each.
+checks added on clean clones of `4bd98c5` (977 s beside a router run), `9a2e7ba` (526 s) and `0659788` (512 s), 5
+passed and 0 failed each.
 
 The RTL is frozen. Its last change is commit `25c823a`, and the freeze was declared with commit `0c9cd31`. The outline
 is fixed in `flow/floorplan.tcl` at 178.416 x 107.460 um (`die_area_um2` 19,172.6, a locked goal), 5:3 with the long
