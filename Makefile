@@ -115,14 +115,17 @@ clean:
 
 FORCE:
 
-# Continuous integration: the function checks of the release and of the ECO's patched copy run beside the flow,
-# then the early sign-off and the own checks
+# Continuous integration: the function checks of the release and of the ECO's patched copy, and the compact
+# derivative's flow and checks, run beside the release flow, then the early sign-off and the own checks
+# The patched copy is made first, since the ECO's and the derivative's makes both read it.
 CI_OUT := build/signoff
 ci:
 	@mkdir -p $(CI_OUT) build/ci
+	@$(MAKE) --no-print-directory eco-source
 	@( signoff run signoff/deframer.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function -j 6 \
 	    > build/ci/function.log 2>&1; echo $$? > build/ci/function.status ) & \
 	( $(MAKE) --no-print-directory eco-ci > build/ci/eco.log 2>&1; echo $$? > build/ci/eco.status ) & \
+	( $(MAKE) --no-print-directory compact-ci THREADS=4 > build/ci/compact.log 2>&1; echo $$? > build/ci/compact.status ) & \
 	status=0; \
 	$(MAKE) --no-print-directory ci-flow THREADS=8 > build/ci/flow.log 2>&1; echo $$? > build/ci/flow.status; \
 	$(MAKE) --no-print-directory test-checks THREADS=8 > build/ci/test_checks.log 2>&1; echo $$? > build/ci/test_checks.status; \
@@ -130,7 +133,7 @@ ci:
 	    > build/ci/early.log 2>&1; echo $$? > build/ci/early.status; \
 	wait; \
 	passed=0; failed=0; \
-	for step in function eco flow test_checks early; do \
+	for step in function eco compact flow test_checks early; do \
 	  echo "=== $$step"; tail -25 build/ci/$$step.log; \
 	  if [ "$$(cat build/ci/$$step.status)" = 0 ]; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
 	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
@@ -238,3 +241,4 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/reports/routed.png
 include scripts/checks.mk
 include flow/views.mk
 include eco/eco.mk
+include flow/compact/compact.mk

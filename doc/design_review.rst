@@ -205,3 +205,40 @@ documents alone, case by case in simulation of the patched RTL. The documents in
      - No separate clear bit, because the register map clears the bit with the lane's counters. The interface
        document says to read ``LANE_STATUS[s]`` before clearing.
      - none, a documented limit
+
+Compact derivative review
+=========================
+
+The plan of the compact derivative (release 1.1's function on a smaller outline) was reviewed from the requirements,
+the architecture, the released floorplan and budget sections and the derivative's plan, against its budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The outline rule fixes the outline from 52% starting utilization, and at 52% no legal 5:3 core is smaller than
+       the released 176.256 x 105.300 um, so a smaller die breaks that rule and the floorplan check would refuse it at
+       59.8%. The plan's die (about 165.5 x 100.2 um) was also off the 0.54 um height step.
+     - high
+     - The derivative has its own floorplan requirement of 60% starting utilization (specification, section Compact
+       derivative), and every other requirement and target stays. The 52% rule stays with releases 1.0 and 1.1. The
+       die is 165.456 x 100.440 um (16,618.4 um2), with the core 59.8% full.
+     - the compact floorplan check in CI (``make compact-ci-flow``) and its bad cases, and the goal
+       ``die_area_um2`` at most 16,618.4 in ``signoff/deframer_compact.toml``
+   * - D2
+     - The plan split the 7.02 um of lost height between the SRAM row gap and the space below the lower row, which
+       leaves 2.0 um below the lower row and 2.89 um between the rows, so no standard-cell row in either. At the
+       released pin fractions, ``clk_fec`` and ``rst_fec_n`` (123.3 to 126.6 um) lie 8 um from any row, and the scan
+       span (to 92.7 um) reaches under SRAM 0.
+     - medium
+     - The SRAM rows abut, which leaves 4.89 um below them, ten rows after the 2 um halo, for the ``clk_fec`` clock
+       multiplexer and reset synchroniser beside their pins. The south spans are given in micrometres, and the scan
+       span ends at 86.0 um, west of the SRAMs' halo.
+     - the compact floorplan check (rows below the SRAMs, pins over them, scan pins west of the halo) and its bad
+       cases ``tests/cases/compact_*.tcl``; the ``clk_fec`` root in ``make compact-cts``

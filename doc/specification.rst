@@ -897,3 +897,102 @@ probability 2.8e-10 in a cycle, and a false lock needs a second match one frame 
 against itself shifted by one to seven symbols, with random symbols filling the shift, differs in 29 or more bits on
 average, so a partial overlap never looks like the word at the reset threshold.
 
+
+Compact derivative
+==================
+
+The compact derivative is release 1.1 on a smaller outline, signed off as release 2.0. Its RTL is the released RTL
+with ECO 1's patch (``make eco-source``), and its function, clocks, modes, ports, pin orders and targets are release
+1.1's. The outline, floorplan, pin positions, power grid and clock trees are its own, built by ``make compact-*`` in
+``build/compact`` from the files in ``flow/compact``, with the released stage scripts where they fit.
+
+Outline
+-------
+
+The derivative's outline is a 5:3 core, long edge north, sized for 60% starting utilisation by the released design's
+placed cells, taps and SRAMs. This rule replaces the 52% of the released outline for the derivative only. The core
+keeps the 1.08 um inset, and the die the 0.432 um width and 0.54 um height steps, rounded so that utilisation stays
+at most 60%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - standard cells and taps, placed, and SRAMs
+     - 7,354 um2 and 2,247 um2, 9,601 um2
+   * - core area at 60%
+     - 16,002 um2 needed, 16,049 um2 after rounding (59.8%)
+   * - core
+     - 163.296 x 98.280 um
+   * - die
+     - 165.456 x 100.440 um (16,618.4 um2)
+
+With a core 0.54 um lower (97.740 um) utilisation would be 60.2%. The die is 1.2% off 5:3 because of its fixed
+inset, so the floorplan check holds the core to 5:3 and the die to its exact size.
+
+Floorplan
+---------
+
+The regions are the release's, resized. The north band keeps its 26 um depth, because its 600 lane-bus wires need
+the eastward M4 and M6 tracks of that depth, and the lane strips and the south strip take the loss of height and
+width. The two SRAM rows abut, so that ten standard-cell rows remain below them after the 2 um halo, where the
+``clk_fec`` clock multiplexer and reset synchroniser stand beside their pins. The SRAM height (33.6 um) is a whole
+number of M4 pitches, so both rows keep their pins on the tracks.
+
+===============================  ===============================  ========================================
+Region                           Release 1.0                      Derivative
+===============================  ===============================  ========================================
+north band                       176.256 x 26.19 um               163.296 x 26.19 um
+SRAM rows                        from x = 101.9 um, 5.955 um      from x = 88.9 um, abutting
+                                 row gap
+rows below the SRAMs' halo       14                               10
+lane strips                      eight of about 12.35 um          eight of 10.73 um
+south strip                      cells at 50% of its area         cells at 58% of its area
+===============================  ===============================  ========================================
+
+The south strip is denser than the release's so that the lane strips, the fullest regions, keep the global placer's
+margin. The placer counts a region's cells with an allowance for their pins, and aims at a density of 0.74 in the
+derivative, against 0.62 in the release. Both strips then stand near 65% so counted. The abutting SRAM rows leave no
+free rows outside the fences, so every cell belongs to a region. The lanes' clock-gate enables and the top level's
+ties and scan-out buffers go to the south strip, and the queues' ready logic and its synchronisers to the FEC strip.
+
+The regions hold these cells after placement and repair (``make compact-place``,
+``build/compact/reports/utilisation.txt``).
+
+==============  ===========  ===========  ===========
+Region          Cells, um2   Area, um2    Filled
+==============  ===========  ===========  ===========
+north band      2,438        4,277        57%
+channel, each   527, 524     1,338        39%
+FEC strip       48           209          23%
+south strip     642          1,111        58%
+lane, each      384          629 to 632   61%
+==============  ===========  ===========  ===========
+
+Pins
+----
+
+The north pins keep their orders, layer and pitch, each group centred in its half (82.7 um wide, 74.7 um used). The
+south pins keep their order, with spans in micrometres. The scan span ends west of the SRAMs' halo, and ``clk_fec``
+with ``rst_fec_n`` lies over the rows below the SRAMs.
+
+=====================================  ====================
+South edge pins                        Span, um
+=====================================  ====================
+APB, ``paddr`` to ``pslverr``          9.9 to 56.3
+``presetn``, ``pclk``                  58.7 to 62.0
+``clk_core``, ``rst_core_n``           65.4 to 68.7
+scan clock, mode, enable and chains    72.8 to 86.0
+``clk_fec``, ``rst_fec_n``             123.3 to 126.6
+=====================================  ====================
+
+Power grid
+----------
+
+The grid is the release's on the new outline. The bumps keep the released rule, one in the middle of each 25 x 50 um
+cell from the die's lower-left corner, and every bump whose middle lies over the die feeds it. Both dies therefore
+carry the same 14 bumps at the same coordinates, the compact die's east column 3 um inside its edge, and the current
+per bump stays the same. ``signoff/deframer_compact.toml`` lists the feed points that ``flow/compact/power_grid.tcl``
+reports.

@@ -32,6 +32,9 @@ Back-end trial, length 16 placement   detailed route  -213.0/-190.5   after CTS 
 *ECO route, neighbours stripped*      ECO, 2 tries    not timed       n/a            n/a     n/a       6       +55 cells
 *ECO 1 on release 1.0*                GDS, signoff    +53.4 / +14.1   0 / 0          +2.7    n/a       0       +55 cells
 *ECO 1 on release 1.0*, release run   GDS, signoff    +53.4 / +14.1   0 / 0          +2.7    n/a       0       +55 cells
+*Compact placement*, runs 1 to 3      global place    GPL stall or    n/a            n/a     not run   n/a     49,157, 7,239
+                                                      GPL-0305
+*Compact placement*, run 4            placed          +84.0 / +3.1    0 / 0          n/a     0         n/a     49,157, 7,239
 ====================================  ==============  ==============  =============  ======  ========  ======  ================
 
 The cell area is that of the synthesised cells on the floorplan, and after the clock tree that of the repaired
@@ -51,3 +54,5 @@ The ECO rows are the routes of ECO 1's edit on the release 1.0 database (``runs/
 router's markers at their end. Only the last two wrote a database; their timing is ``flow/timing.tcl`` on the ECO's SPEF,
 with hold the worst of both modes (``shift`` at FF), and their record is ``runs/eco_1.rst``. The release run is the
 clean clone of commit ``e144165`` that made release 1.1, recorded in the same file.
+The compact rows are the derivative's placements on its own outline (``runs/compact_placement.rst``), with the
+overflow of the placement report's global route.

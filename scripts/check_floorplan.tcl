@@ -1,6 +1,22 @@
 # Floorplan and scan check
 # Usage: openroad -exit -no_init scripts/check_floorplan.tcl, with DATABASE naming a placed .odb, CASE, when set,
-# a Tcl file that edits the database first, and LEGALISE=1 for a database from global placement.
+# a Tcl file that edits the database first, LEGALISE=1 for a database from global placement, and RULES, when set,
+# a Tcl file that sets the figures of another outline in place of the release's below.
+
+# Figures of the released outline
+set outline {}
+set ratio_of die
+set max_utilisation 0.65
+set max_region 0.75
+set south_spans {}
+set rows_below_srams 0
+set pins_over_rows {}
+set pins_west_of_srams {}
+if {[info exists ::env(RULES)] && $::env(RULES) ne ""} {
+  puts "check: rules of $::env(RULES)"
+  source $::env(RULES)
+}
+
 read_db $::env(DATABASE)
 if {[info exists ::env(LEGALISE)] && $::env(LEGALISE)} {
   puts "check: legalising"
@@ -28,13 +44,21 @@ proc area {inst} {
   return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
-# Outline: 5:3, long edge north
+# Outline: 5:3, long edge north, and the outline that the rules fix
 puts "check: outline"
 set die [$block getDieArea]
-set width [microns [$die dx]]
-set height [microns [$die dy]]
+set shape [expr {$ratio_of eq "core" ? [$block getCoreArea] : $die}]
+set width [microns [$shape dx]]
+set height [microns [$shape dy]]
 if {abs($width / $height - 5.0 / 3.0) > 0.01 * 5.0 / 3.0} {
-  fail [format "die %.3f x %.3f um is not 5:3 with the long edge north" $width $height]
+  fail [format "$ratio_of %.3f x %.3f um is not 5:3 with the long edge north" $width $height]
+}
+if {[llength $outline]} {
+  lassign $outline want_width want_height
+  if {abs([microns [$die dx]] - $want_width) > 0.001 || abs([microns [$die dy]] - $want_height) > 0.001} {
+    fail [format "die %.3f x %.3f um is not the %.3f x %.3f um outline" [microns [$die dx]] [microns [$die dy]] \
+      $want_width $want_height]
+  }
 }
 
 # Utilisation of the core and of each region, whose cells must lie inside it
@@ -53,8 +77,8 @@ foreach inst [$block getInsts] {
 }
 set utilisation [expr {$used / $core_area}]
 puts [format "check: core utilisation %.1f%%" [expr {100 * $utilisation}]]
-if {$utilisation > 0.65} {
-  fail [format "core utilisation %.1f%% is over 65%%" [expr {100 * $utilisation}]]
+if {$utilisation > $max_utilisation} {
+  fail [format "core utilisation %.1f%% is over %.0f%%" [expr {100 * $utilisation}] [expr {100 * $max_utilisation}]]
 }
 foreach region [$block getRegions] {
   set box [lindex [$region getBoundaries] 0]
@@ -69,8 +93,9 @@ foreach region [$block getRegions] {
     }
   }
   puts [format "check: region %-12s %.1f%%" [$region getName] [expr {100 * $cells / $region_area}]]
-  if {$cells / $region_area > 0.75} {
-    fail [format "region %s is %.1f%% full (at most 75%%)" [$region getName] [expr {100 * $cells / $region_area}]]
+  if {$cells / $region_area > $max_region} {
+    fail [format "region %s is %.1f%% full (at most %.0f%%)" [$region getName] [expr {100 * $cells / $region_area}] \
+      [expr {100 * $max_region}]]
   }
 }
 
@@ -170,7 +195,17 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $placed} {
     continue
   }
-  check_row [list [$bterm getName]] south [$die xMin] [$die xMax]
+  set from [$die xMin]
+  set to [$die xMax]
+  foreach {pattern span} $south_spans {
+    if {[string match $pattern [$bterm getName]]} {
+      lassign $span from to
+      set from [expr {round($from * $dbu)}]
+      set to [expr {round($to * $dbu)}]
+      break
+    }
+  }
+  check_row [list [$bterm getName]] south $from $to
 }
 
 # SRAMs: queue q in column q/2 and row q%2, each pair's pin edges facing the channel between them
@@ -195,6 +230,44 @@ foreach sram $srams {
   }
   if {[$box xMin] < $middle} {
     fail "queue $queue SRAM lies outside the east half"
+  }
+}
+
+# Rows below the SRAMs, and south pins over those rows or west of the SRAMs' halo
+set sram_left [tcl::mathfunc::min {*}[lmap sram $srams {[$sram getBBox] xMin}]]
+set sram_right [tcl::mathfunc::max {*}[lmap sram $srams {[$sram getBBox] xMax}]]
+set sram_bottom [tcl::mathfunc::min {*}[lmap sram $srams {[$sram getBBox] yMin}]]
+set strip {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $sram_bottom - $halo && [$box xMin] < $sram_right && [$box xMax] > $sram_left} {
+    dict set strip [$box yMin] [list [expr {max([$box xMin], $sram_left - $halo)}] [expr {min([$box xMax], $sram_right + $halo)}]]
+  }
+}
+puts "check: [dict size $strip] rows below the SRAMs' halo"
+if {[dict size $strip] < $rows_below_srams} {
+  fail "[dict size $strip] rows below the SRAMs' halo, at least $rows_below_srams wanted"
+}
+foreach name $pins_over_rows {
+  lassign [pin_box $name] x
+  set over 0
+  dict for {y span} $strip {
+    if {$x ne "" && $x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+      set over 1
+    }
+  }
+  if {!$over} {
+    fail "pin $name lies over no row below the SRAMs"
+  }
+}
+foreach pattern $pins_west_of_srams {
+  foreach bterm [$block getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lassign [pin_box [$bterm getName]] x
+      if {$x ne "" && $x >= $sram_left - $halo} {
+        fail "pin [$bterm getName] lies east of the SRAMs' west halo"
+      }
+    }
   }
 }
 

@@ -1,0 +1,245 @@
+# Compact derivative: release 1.1's function on a smaller outline
+
+# Leave the including makefile's default goal as it was
+compact_default_goal := $(.DEFAULT_GOAL)
+
+COMPACT ?= $(BUILD_ROOT)/compact
+
+# The release rules that COMPACT_MAKE runs on the derivative's folder would meet these rules for the same files
+ifneq ($(abspath $(BUILD)),$(abspath $(COMPACT)))
+
+COMPACT_RTL = $$(jq -r '.files[]' $(ECO_SOURCE)/design.json)
+COMPACT_SDC := $(SDC_FUNC) $(SDC_SHIFT)
+
+# Inputs of each stage, whose content decides whether it runs again
+INPUTS_COMPACT_SYNTH := $(ECO_PATCHES) $(RTL_FILES) design.json flow/synth.tcl
+INPUTS_COMPACT_FLOORPLAN := $(SETUP) flow/scan.tcl flow/compact/floorplan.tcl
+INPUTS_COMPACT_PDN := $(SETUP) flow/compact/power_grid.tcl
+INPUTS_COMPACT_GPLACE := $(SETUP) flow/compact/global_place.tcl $(SDC_FUNC)
+INPUTS_COMPACT_PLACE := $(INPUTS_PLACE)
+INPUTS_COMPACT_REPORTS := $(INPUTS_REPORTS)
+INPUTS_COMPACT_SCAN := $(INPUTS_SCAN)
+INPUTS_COMPACT_CTS := $(SETUP) flow/corners.tcl flow/cts.tcl flow/cts_repair.tcl flow/shift_repair.tcl \
+  flow/compact/corner.tcl flow/compact/timing.tcl scripts/clock_tree.tcl $(COMPACT_SDC)
+INPUTS_COMPACT_ROUTE := $(INPUTS_ROUTE)
+INPUTS_COMPACT_DETAIL := $(INPUTS_DETAIL)
+INPUTS_COMPACT_REPAIR := $(SETUP) flow/finish.tcl flow/extract.tcl eco/repair.tcl eco/cells.tcl eco/reroute.tcl \
+  eco/reroute_again.tcl $(COMPACT_SDC)
+INPUTS_COMPACT_FINAL := $(SETUP) flow/compact/corner.tcl flow/compact/timing.tcl flow/image_routed.tcl \
+  scripts/clock_tree.tcl $(COMPACT_SDC)
+INPUTS_COMPACT_GDS := flow/gds.py
+
+.PHONY: compact-synth compact-floorplan compact-pdn compact-gplace compact-place compact-scan compact-cts \
+  compact-route compact compact-final compact-gds compact-signoff compact-own-checks compact-views \
+  compact-check-views compact-ci compact-ci-flow compact-check-floorplan compact-test-checks
+compact-synth: $(COMPACT)/1_synth.v
+compact-floorplan: $(COMPACT)/2_floorplan.odb
+compact-pdn: $(COMPACT)/3_pdn.odb
+compact-gplace: $(COMPACT)/4_gplace.odb
+compact-place: $(COMPACT)/5_place.odb $(COMPACT)/reports/placed.png
+compact-scan: $(COMPACT)/5_scan.odb
+compact-cts: $(COMPACT)/6_cts.odb
+compact-route: $(COMPACT)/6_1_route.odb
+compact: $(COMPACT)/6_final.odb
+compact-final: $(COMPACT)/reports/routed.png
+compact-gds: $(COMPACT)/6_final.gds
+
+$(COMPACT)/.folders: | $(BUILD_ROOT)
+	mkdir -p $(COMPACT)/logs $(COMPACT)/reports
+	touch $@
+
+$(COMPACT)/%.stamp: FORCE | $(COMPACT)/.folders
+	@{ cat $(INPUTS_$(shell echo $* | tr a-z- A-Z_)); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+
+# Run one stage of the derivative, keeping its log and run time
+define compact_stage
+	@echo "compact $(1): started"
+	@start=$$(date +%s); \
+	BUILD=$(COMPACT) $(2) > $(COMPACT)/logs/$(1).log 2>&1 || { tail -20 $(COMPACT)/logs/$(1).log; \
+	  echo "compact $(1): failed"; exit 1; }; \
+	echo "compact $(1): $$(( $$(date +%s) - start )) s" | tee -a $(COMPACT)/logs/run_times.txt
+endef
+
+# Timing of one stage in each mode at each corner, one session apiece, side by side
+define compact_timing
+	@for mode in func shift; do \
+	  for corner in $(2); do \
+	    ( BUILD=$(COMPACT) STAGE=$(1) MODE=$$mode CORNER=$$corner SPEF=$(3) THREADS=1 \
+	      $(OPENROAD) -exit -no_init flow/compact/timing.tcl > $(COMPACT)/logs/$(1)_timing_$${mode}_$$corner.log 2>&1; \
+	      echo $$? > $(COMPACT)/logs/$(1)_timing_$${mode}_$$corner.status ) & \
+	  done; \
+	done; \
+	wait; \
+	for mode in func shift; do \
+	  for corner in $(2); do \
+	    [ "$$(cat $(COMPACT)/logs/$(1)_timing_$${mode}_$$corner.status)" = 0 ] || \
+	      { echo "compact $(1): timing in $$mode at $$corner failed"; exit 1; }; \
+	    tail -n +2 $(COMPACT)/reports/timing_$(1)_$${mode}_$$corner.txt; \
+	  done; \
+	done
+endef
+
+# Insertion delay and skew at every sink, SRAM clock pins included, in func at SS and FF
+define compact_clock_tree
+	@for corner in SS FF; do \
+	  DATABASE=$(COMPACT)/$(1).odb SPEF=$(2) MODE=func CORNER=$$corner $(OPENROAD) -exit -no_init \
+	    scripts/clock_tree.tcl > $(COMPACT)/logs/$(1)_clock_tree_$$corner.log 2>&1 & \
+	done; \
+	wait; \
+	for corner in SS FF; do \
+	  grep -E "insertion|skew" $(COMPACT)/logs/$(1)_clock_tree_$$corner.log | sed "s/^/$$corner /"; \
+	done
+endef
+
+# Synthesise release 1.1's function: the copy of the RTL that ECO 1's patch makes
+# The copy is made again whenever a document changes, so it orders the stage without dating it.
+$(COMPACT)/1_synth.v: $(COMPACT)/compact-synth.stamp | $(ECO_SOURCE)/design.json
+	$(call compact_stage,1_synth,RTL_FILES="$(COMPACT_RTL)" $(YOSYS) -c flow/synth.tcl)
+
+$(COMPACT)/2_floorplan.odb: $(COMPACT)/compact-floorplan.stamp $(COMPACT)/1_synth.v
+	$(call compact_stage,2_floorplan,$(OPENROAD) -exit -no_init flow/compact/floorplan.tcl)
+	@grep "^floorplan:\|^scan:" $(COMPACT)/logs/2_floorplan.log
+
+$(COMPACT)/3_pdn.odb: $(COMPACT)/compact-pdn.stamp $(COMPACT)/2_floorplan.odb
+	$(call compact_stage,3_pdn,$(OPENROAD) -exit -no_init flow/compact/power_grid.tcl)
+	@grep "^power_grid:" $(COMPACT)/logs/3_pdn.log
+
+$(COMPACT)/4_gplace.odb: $(COMPACT)/compact-gplace.stamp $(COMPACT)/3_pdn.odb
+	$(call compact_stage,4_gplace,$(OPENROAD) -exit -no_init flow/compact/global_place.tcl)
+
+$(COMPACT)/5_place.odb: $(COMPACT)/compact-place.stamp $(COMPACT)/4_gplace.odb
+	$(call compact_stage,5_place,$(OPENROAD) -exit -no_init flow/place.tcl)
+
+$(COMPACT)/reports/placed.png: $(COMPACT)/compact-reports.stamp $(COMPACT)/5_place.odb
+	$(call compact_stage,5_report_shift,MODE=shift $(OPENROAD) -exit -no_init flow/report.tcl)
+	$(call compact_stage,5_report_func,MODE=func $(OPENROAD) -exit -no_init flow/report.tcl)
+	$(call compact_stage,5_image,$(OPENROAD) -no_splash -gui flow/image.tcl)
+	@cat $(COMPACT)/reports/timing_func.txt $(COMPACT)/reports/timing_shift.txt $(COMPACT)/reports/utilisation.txt
+
+$(COMPACT)/5_scan.odb: $(COMPACT)/compact-scan.stamp $(COMPACT)/5_place.odb
+	$(call compact_stage,5_scan,$(OPENROAD) -exit -no_init flow/scan_chains.tcl)
+	@grep "^scan:" $(COMPACT)/logs/5_scan.log
+
+$(COMPACT)/6_cts.odb: $(COMPACT)/compact-cts.stamp $(COMPACT)/5_scan.odb
+	$(call compact_stage,6_1_tree,$(OPENROAD) -exit -no_init flow/cts.tcl)
+	@grep "^cts:" $(COMPACT)/logs/6_1_tree.log
+	$(call compact_stage,6_2_repair,$(OPENROAD) -exit -no_init flow/cts_repair.tcl)
+	$(call compact_stage,6_3_shift,$(OPENROAD) -exit -no_init flow/shift_repair.tcl)
+	$(call compact_timing,6_cts,SS FF,)
+	$(call compact_clock_tree,6_cts,)
+
+$(COMPACT)/6_1_global_route.odb: $(COMPACT)/compact-route.stamp $(COMPACT)/6_cts.odb
+	$(call compact_stage,6_route,$(OPENROAD) -exit -no_init flow/route.tcl)
+	@grep "^route:\|worst slack" $(COMPACT)/logs/6_route.log
+
+$(COMPACT)/6_1_route.odb: $(COMPACT)/compact-detail.stamp $(COMPACT)/6_1_global_route.odb
+	$(call compact_stage,6_detail_route,$(OPENROAD) -exit -no_init flow/detail_route.tcl)
+	@grep "^route:\|Total wire length\|Total number of vias" $(COMPACT)/logs/6_detail_route.log
+
+# Route again in up to three fresh sessions while the stage before left markers
+# $(1) is the stage's database and $(2) its router report without .rpt; $(2).nets lists the nets to route again.
+define compact_reroute
+	@for attempt in 1 2 3; do \
+	  [ -f $(2).nets ] || break; \
+	  $(MAKE) --no-print-directory compact-reroute-session COMPACT_DB=$(1) COMPACT_REPORT=$(2).rpt \
+	    COMPACT_LOG=$$(basename $(1) .odb)_again_$$attempt || exit 1; \
+	done; \
+	if [ -f $(2).nets ]; then echo "compact: markers left on $$(wc -l < $(2).nets) nets after three fresh sessions"; exit 1; fi
+endef
+
+.PHONY: compact-reroute-session
+compact-reroute-session:
+	$(call compact_stage,$(COMPACT_LOG),ECO_DB=$(COMPACT_DB) ECO_REPORT=$(COMPACT_REPORT) $(OPENROAD) -exit -no_init \
+	  eco/reroute_again.tcl)
+	@grep "^reroute: pass\|markers name\|more nets\|no markers\|left in markers" $(COMPACT)/logs/$(COMPACT_LOG).log
+
+# Fill the routed rows, then fix the last violations as ECO 1 did on its routed layout: each mode is repaired on
+# the parasitics of the step before, at SS, TT and FF read as sign-off reads them, with new buffers in the fill and
+# their nets routed by an incremental global route and the detailed router
+# The repair of shift writes 6_final, so the stage ends on a marker file that only a whole run writes.
+$(COMPACT)/6_final.done: $(COMPACT)/compact-repair.stamp $(COMPACT)/6_1_route.odb
+	rm -f $@ $(COMPACT)/reports/eco_route_6_3_repair_func.nets $(COMPACT)/reports/eco_route_6_final.nets
+	$(call compact_stage,6_finish,FINISH_IN=6_1_route $(OPENROAD) -exit -no_init flow/finish.tcl)
+	mv $(COMPACT)/6_final.odb $(COMPACT)/6_2_filled.odb
+	rm -f $(COMPACT)/6_final.def $(COMPACT)/6_final.v
+	$(call compact_stage,6_extract_filled,STAGE=6_2_filled $(OPENROAD) -exit -no_init flow/extract.tcl)
+	$(call compact_stage,6_repair_func,ECO_MODE=func ECO_IN=6_2_filled ECO_OUT=6_3_repair_func \
+	  $(OPENROAD) -exit -no_init eco/repair.tcl)
+	$(call compact_reroute,$(COMPACT)/6_3_repair_func.odb,$(COMPACT)/reports/eco_route_6_3_repair_func)
+	$(call compact_stage,6_extract_func,STAGE=6_3_repair_func $(OPENROAD) -exit -no_init flow/extract.tcl)
+	$(call compact_stage,6_repair_shift,ECO_MODE=shift ECO_IN=6_3_repair_func ECO_OUT=6_final \
+	  $(OPENROAD) -exit -no_init eco/repair.tcl)
+	$(call compact_reroute,$(COMPACT)/6_final.odb,$(COMPACT)/reports/eco_route_6_final)
+	$(call compact_stage,6_extract_final,STAGE=6_final $(OPENROAD) -exit -no_init flow/extract.tcl)
+	@grep -h "^repair:\|^reroute:" $(COMPACT)/logs/6_repair_func.log $(COMPACT)/logs/6_repair_shift.log
+	touch $@
+
+$(COMPACT)/6_final.odb $(COMPACT)/6_final.v $(COMPACT)/6_final.def $(COMPACT)/6_final.spef: $(COMPACT)/6_final.done ;
+
+$(COMPACT)/reports/routed.png: $(COMPACT)/compact-final.stamp $(COMPACT)/6_final.done
+	$(call compact_timing,6_final,SS TT FF,$(COMPACT)/6_final.spef)
+	$(call compact_clock_tree,6_final,$(COMPACT)/6_final.spef)
+	$(call compact_stage,6_image,$(OPENROAD) -no_splash -gui flow/image_routed.tcl)
+
+$(COMPACT)/6_final.gds: $(COMPACT)/compact-gds.stamp $(COMPACT)/6_final.done
+	$(call compact_stage,6_gds,$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(COMPACT)/6_final.def -rd gds_file=$@ \
+	  -rd platform=$(FLOW_HOME)/platforms/asap7)
+	@grep "^gds:" $(COMPACT)/logs/6_gds.log
+
+# Sign-off of the derivative, then the own checks on its layout
+COMPACT_CHECKS := $(BUILD_ROOT)/compact_checks
+compact-signoff: $(COMPACT)/6_final.gds $(COMPACT)/reports/routed.png $(COMPACT)/1_synth.v
+	signoff run signoff/deframer_compact.toml -D compact=$(COMPACT) -D eco=$(ECO) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory compact-own-checks
+
+# -o keeps that make from the stages behind the derivative's files, whose stamps would hash the release's RTL list.
+COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT) -o $(COMPACT)/6_final.odb -o $(COMPACT)/6_final.def \
+  -o $(COMPACT)/6_final.spef -o $(COMPACT)/6_final.v -o $(COMPACT)/6_final.gds
+
+compact-own-checks: $(COMPACT)/6_final.done $(ECO_SOURCE)/design.json
+	$(COMPACT_MAKE) own-checks CHECKS_DIR=$(COMPACT_CHECKS) RTL_FILES="$(COMPACT_RTL)" \
+	  XCHECK_NETLIST=$(COMPACT)/6_final.v CELL_MIX_DATABASE=$(COMPACT)/6_final.odb \
+	  CLOCK_TREE_DATABASE=$(COMPACT)/6_final.odb CLOCK_TREE_SPEF=$(COMPACT)/6_final.spef \
+	  SCAN_NETLIST=$(COMPACT)/6_final.v SCAN_CHAINS=$(COMPACT)/reports/scan_chains.txt
+
+compact-views: $(COMPACT)/6_final.gds
+	$(COMPACT_MAKE) views
+
+compact-check-views: compact-views
+	$(COMPACT_MAKE) check-views test-check-views
+
+# Through global placement, then the flow's rules on both modes' constraints and the compact floorplan check
+COMPACT_RULES := flow/compact/floorplan_rules.tcl
+compact-ci-flow: $(COMPACT)/4_gplace.odb
+	$(call compact_stage,ci_func,MODE=func $(OPENROAD) -exit -no_init flow/ci_checks.tcl)
+	$(call compact_stage,ci_shift,MODE=shift $(OPENROAD) -exit -no_init flow/ci_checks.tcl)
+	$(call compact_stage,ci_floorplan,DATABASE=$(COMPACT)/4_gplace.odb LEGALISE=1 RULES=$(COMPACT_RULES) \
+	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl)
+
+compact-check-floorplan: $(COMPACT)/4_gplace.odb
+	DATABASE=$(COMPACT)/4_gplace.odb LEGALISE=1 RULES=$(COMPACT_RULES) $(OPENROAD) -exit -no_init \
+	  scripts/check_floorplan.tcl
+
+# Each bad compact floorplan must be refused by its rule
+compact-test-checks: $(COMPACT)/4_gplace.odb
+	@for case in tests/cases/compact_*.tcl; do \
+	  log=$(COMPACT)/logs/$$(basename $$case .tcl).log; \
+	  rule=$$(sed -n 's/^# Refused by: //p' $$case); \
+	  [ -n "$$rule" ] || { echo "$$case: names no rule that must refuse it"; exit 1; }; \
+	  if DATABASE=$(COMPACT)/4_gplace.odb LEGALISE=1 RULES=$(COMPACT_RULES) CASE=$$case $(OPENROAD) -exit -no_init \
+	      scripts/check_floorplan.tcl > $$log 2>&1; then \
+	    echo "$$case: accepted, but should be refused"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL .*$$rule" $$log || { echo "$$case: refused, but not by its rule ($$rule), log in $$log"; exit 1; }; \
+	  echo "$$case: refused, $$(grep -m1 "^FAIL .*$$rule" $$log)"; \
+	done
+
+# The derivative's flow checks, early sign-off and floorplan check, for CI
+compact-ci: compact-ci-flow compact-test-checks
+	signoff run signoff/deframer_compact.toml -D compact=$(COMPACT) -D eco=$(ECO) --early $(COMPACT)/4_gplace.odb \
+	  --out $(CI_OUT)/ci_compact_early -j 4
+
+endif
+
+.DEFAULT_GOAL := $(compact_default_goal)
