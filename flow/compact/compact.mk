@@ -23,8 +23,8 @@ INPUTS_COMPACT_CTS := $(SETUP) flow/corners.tcl flow/cts.tcl flow/cts_repair.tcl
   flow/compact/corner.tcl flow/compact/timing.tcl scripts/clock_tree.tcl $(COMPACT_SDC)
 INPUTS_COMPACT_ROUTE := $(INPUTS_ROUTE)
 INPUTS_COMPACT_DETAIL := $(INPUTS_DETAIL)
-INPUTS_COMPACT_REPAIR := $(SETUP) flow/finish.tcl flow/extract.tcl eco/repair.tcl eco/cells.tcl eco/reroute.tcl \
-  eco/reroute_again.tcl $(COMPACT_SDC)
+INPUTS_COMPACT_REPAIR := $(SETUP) flow/finish.tcl flow/extract.tcl flow/compact/slew.tcl eco/repair.tcl eco/cells.tcl \
+  eco/reroute.tcl eco/reroute_again.tcl $(COMPACT_SDC)
 INPUTS_COMPACT_FINAL := $(SETUP) flow/compact/corner.tcl flow/compact/timing.tcl flow/image_routed.tcl \
   scripts/clock_tree.tcl $(COMPACT_SDC)
 INPUTS_COMPACT_GDS := flow/gds.py
@@ -154,9 +154,10 @@ compact-reroute-session:
 	  eco/reroute_again.tcl)
 	@grep "^reroute: pass\|markers name\|more nets\|no markers\|left in markers" $(COMPACT)/logs/$(COMPACT_LOG).log
 
-# Fill the routed rows, then fix the last violations as ECO 1 did on its routed layout: each mode is repaired on
-# the parasitics of the step before, at SS, TT and FF read as sign-off reads them, with new buffers in the fill and
-# their nets routed by an incremental global route and the detailed router
+# Fill the routed rows and swap slow drivers of steep inputs to SLVT, then fix the last violations as ECO 1 did on
+# its routed layout: each mode is repaired on the parasitics of the step before, at SS, TT and FF read as sign-off
+# reads them, with new buffers in the fill and their nets routed by an incremental global route and the detailed
+# router
 # The repair of shift writes 6_final, so the stage ends on a marker file that only a whole run writes.
 $(COMPACT)/6_final.done: $(COMPACT)/compact-repair.stamp $(COMPACT)/6_1_route.odb
 	rm -f $@ $(COMPACT)/reports/eco_route_6_3_repair_func.nets $(COMPACT)/reports/eco_route_6_final.nets
@@ -164,7 +165,10 @@ $(COMPACT)/6_final.done: $(COMPACT)/compact-repair.stamp $(COMPACT)/6_1_route.od
 	mv $(COMPACT)/6_final.odb $(COMPACT)/6_2_filled.odb
 	rm -f $(COMPACT)/6_final.def $(COMPACT)/6_final.v
 	$(call compact_stage,6_extract_filled,STAGE=6_2_filled $(OPENROAD) -exit -no_init flow/extract.tcl)
-	$(call compact_stage,6_repair_func,ECO_MODE=func ECO_IN=6_2_filled ECO_OUT=6_3_repair_func \
+	$(call compact_stage,6_slew,ECO_IN=6_2_filled ECO_OUT=6_2_slew $(OPENROAD) -exit -no_init flow/compact/slew.tcl)
+	@grep "^slew: " $(COMPACT)/logs/6_slew.log
+	$(call compact_stage,6_extract_slew,STAGE=6_2_slew $(OPENROAD) -exit -no_init flow/extract.tcl)
+	$(call compact_stage,6_repair_func,ECO_MODE=func ECO_IN=6_2_slew ECO_OUT=6_3_repair_func \
 	  $(OPENROAD) -exit -no_init eco/repair.tcl)
 	$(call compact_reroute,$(COMPACT)/6_3_repair_func.odb,$(COMPACT)/reports/eco_route_6_3_repair_func)
 	$(call compact_stage,6_extract_func,STAGE=6_3_repair_func $(OPENROAD) -exit -no_init flow/extract.tcl)
