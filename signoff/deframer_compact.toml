@@ -18,9 +18,11 @@ odb = "$compact/6_final.odb"
 gds = "$compact/6_final.gds"
 
 # Outline of the derivative: 165.456 x 100.440 um, its core 5:3 and 59.8% full at the first placement
+# The die's area is 16,618.40064 um2, so the bound is rounded up at the third decimal. At 16,618.4 the fixed die itself
+# failed the goal by 0.0006 um2.
 [[goal]]
 figure = "die_area_um2"
-max = 16618.4
+max = 16618.401
 
 [[mode]]
 name = "func"
