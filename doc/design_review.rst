@@ -230,7 +230,7 @@ the architecture, the released floorplan and budget sections and the derivative'
        derivative), and every other requirement and target stays. The 52% rule stays with releases 1.0 and 1.1. The
        die is 165.456 x 100.440 um (16,618.4 um2), with the core 59.8% full.
      - the compact floorplan check in CI (``make compact-ci-flow``) and its bad cases, and the goal
-       ``die_area_um2`` at most 16,618.4 in ``signoff/deframer_compact.toml``
+       ``die_area_um2`` at most 16,618.401 (the die's 16,618.40064 um2) in ``signoff/deframer_compact.toml``
    * - D2
      - The plan split the 7.02 um of lost height between the SRAM row gap and the space below the lower row, which
        leaves 2.0 um below the lower row and 2.89 um between the rows, so no standard-cell row in either. At the

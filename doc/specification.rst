@@ -927,7 +927,7 @@ at most 60%.
    * - core
      - 163.296 x 98.280 um
    * - die
-     - 165.456 x 100.440 um (16,618.4 um2)
+     - 165.456 x 100.440 um (16,618.40064 um2)
 
 With a core 0.54 um lower (97.740 um) utilisation would be 60.2%. The die is 1.2% off 5:3 because of its fixed
 inset, so the floorplan check holds the core to 5:3 and the die to its exact size.

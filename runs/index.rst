@@ -35,6 +35,8 @@ Back-end trial, length 16 placement   detailed route  -213.0/-190.5   after CTS 
 *Compact placement*, runs 1 to 3      global place    GPL stall or    n/a            n/a     not run   n/a     49,157, 7,239
                                                       GPL-0305
 *Compact placement*, run 4            placed          +84.0 / +3.1    0 / 0          n/a     0         n/a     49,157, 7,239
+*Compact, first full run*             GDS, signoff    +18.1 / +25.4   0 / 0          +0.6    0         0       55,719, 7,936
+*Compact, release 2.0*                GDS, signoff    +18.1 / +25.4   0 / 0          +0.6    0         0       55,719, 7,936
 ====================================  ==============  ==============  =============  ======  ========  ======  ================
 
 The cell area is that of the synthesised cells on the floorplan, and after the clock tree that of the repaired
@@ -55,4 +57,6 @@ router's markers at their end. Only the last two wrote a database; their timing 
 with hold the worst of both modes (``shift`` at FF), and their record is ``runs/eco_1.rst``. The release run is the
 clean clone of commit ``e144165`` that made release 1.1, recorded in the same file.
 The compact rows are the derivative's placements on its own outline (``runs/compact_placement.rst``), with the
-overflow of the placement report's global route.
+overflow of the placement report's global route, and its full runs (``runs/compact_2_0.rst``), read as the release
+rows are, with the overflow of the global route after repair. The first full run failed sign-off on slew and on the
+die-area goal's rounding; the release run passed.

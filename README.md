@@ -7,74 +7,102 @@ per `clk_fec` cycle. It is one flat block in ASAP7 at 1.125 GHz (SS, 0.63 V, 100
 128 x 64 SRAM queues between `clk_core` and `clk_fec`, an APB3 register file on `pclk`, and a scan shift mode on
 `scan_clk`.
 
-![Release 1.1 layout, ECO 1's new cells and their nets highlighted](runs/routed_eco.png)
+![Release 2.0 layout](runs/routed_compact.png)
 
-The picture is the final layout of release 1.1, with the new cells of ECO 1 and their nets highlighted over the
-dimmed layout of release 1.0. `eco/image.tcl` draws it, scaled to 800 pixels, and the release run of commit
-`e144165` drew the same pixels.
+The picture is the routed layout of release 2.0, the compact derivative (`flow/image_routed.tcl` in its release run,
+scaled to 800 pixels): the north band with the input registers, crossbar, merger and read sides under the two pin
+groups, the eight lane strips and the south strip in the west, and the SRAMs as two abutting rows of mirrored pairs
+around two channels in the east, with ten standard-cell rows below them for the `clk_fec` root.
 
 ## Status
 
-**Release 1.1 is commit `e144165`** and is signed off. It is ECO 1, a sticky lock-lost bit per lane, placed and
-routed on release 1.0's layout. `make eco-signoff` from a clean clone of that commit, with release 1.0's build in
-place, gave `SIGNOFF PASS deframer_eco: 28 passed` (`signoff` 1.6d), the own checks passed on the ECO's layout, and
-`make eco-check-views` passed on its views. Release 1.0 (commit `bc1970d`) stays signed off, and `make signoff` still
-rebuilds it. Release 2.0, the compact derivative, is not yet signed off. `signoff/pending` is empty.
+**Release 2.0 is commit `1d8560c`**, signed off: release 1.1's function on an outline 13% smaller. `make
+compact-signoff` from a clean clone of that commit gave `SIGNOFF PASS deframer_compact: 27 passed` (`signoff` 1.6d),
+the own checks passed on its layout, and `make compact-check-views` passed on its views (`runs/compact_2_0.rst`).
+The clone started from the build folder of the first full run, a clean clone of commit `dfeb7ab` whose stage inputs
+up to detailed routing are those of `1d8560c`, so that only the stages from the fill onward ran again. Releases 1.0
+(`bc1970d`) and 1.1 (`e144165`) stay signed off. The stage inputs that `make signoff` and `make eco-signoff` hash
+are unchanged, and neither was run again for release 2.0. `signoff/pending` is empty.
 
-The figures below come from the release run of release 1.1, except where a row names another run. That run was
-`make eco-signoff THREADS=12 SIGNOFF_FLAGS="-j 10 --record"` and then `make eco-check-views THREADS=4` in a clean
-clone of commit `e144165`, and [runs/eco_1.rst](runs/eco_1.rst) records it.
+The figures below come from the release run of release 2.0, `make compact-signoff THREADS=12 SIGNOFF_FLAGS="-j 10
+--record"` and then `make compact-check-views THREADS=4` in a clean clone of commit `1d8560c`, except where a row
+names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
+| Outline | the derivative's: 165.456 x 100.440 um, 60% starting utilisation | 16,618.4 um2 (goal at most 16,618.401); core 59.6% full after global placement | `signoff run`, goals; `make compact-ci-flow` |
 | Design and bench checks on the patched copy | pass | design 14/14, bench 18/18 | `signoff run`, design and bench |
 | Payload delivered at `fec_data` | at least 34.3 Gsymbol/s | 34.326 | `signoff run`, bench `+test=workload` |
-| Coverage on the patched copy | at least 90% | lines 99.7% (770 of 772), branches 99.4% (327 of 329) | `signoff run`, coverage; the same on an earlier `--only coverage,mutants` run at `a7c3a43` |
-| Mutants caught on the patched copy | at least 85%, and 70% in control | 28 of 30 (93.3%), 19 of 20 in control (95%); survivors 10, 11 and 106 | `signoff run`, mutants |
+| Coverage | at least 90% | lines 99.7%, branches 99.4% | `signoff run`, coverage |
+| Mutants caught | at least 85%, and 70% in control | 93.3%, 95% in control; survivors 10, 11 and 106 | `signoff run`, mutants |
 | Equivalence with the patched RTL's synthesis | pass | 6 of 6 items | `signoff run`, equiv |
-| Frozen ports, pins, pin order, outline, placement | pass | 5 of 5 items; `cells_added` 55, `cells_moved` 0, `cells_removed` 0, `cells_resized` 0, `nets_rerouted` 170 | `signoff run`, frozen and goals |
-| Router markers after the ECO's route | none | 0 (six left in the edit's session, then 69, 13, 5, 0 in a fresh session) | `eco/reroute.tcl`, `runs/eco_router.rst` |
-| Setup slack, routed and extracted | at least 0 | func: +14.1 ps (SS), +214.3 (TT), +283.2 (FF); `clk_core` at SS +53.4 (release +57.0) | `signoff run`, slack; `flow/timing.tcl` |
-| Hold slack, routed and extracted | at least 0 | func: +26.2 / +13.9 / +6.2 ps; shift: +14.3 / +8.0 / +1.3 ps (SS / TT / FF) | `signoff run`, slack |
-| Insertion delay, `clk_core` and `clk_fec` | at most 350 ps | 246.4 ps, 221.7 ps (SS) | `scripts/clock_tree.tcl` on the ECO's SPEF |
-| Skew, SRAM pins included | at most 80 ps | `clk_core` 66.1 / 55.0 / 50.1 ps, `clk_fec` 56.5 / 45.5 / 43.9 ps (SS / TT / FF) | `scripts/clock_tree.tcl` on the ECO's SPEF |
-| Hold buffers added by the ECO | at most 8% of cell area in all | none added; 3.54% of standard-cell area in all (shift 0.94, SRAM pins 0.12, crossings 0.01, functional 2.48), as at release | `eco/repair.tcl`, `scripts/cell_mix.tcl` |
-| SLVT cells | at most 25% | 3.4% (1,908 of 56,630 cells) | `scripts/cell_mix.tcl` |
-| Static IR drop | at most 3% per rail | 2.35% VDD, 2.02% VSS at 116.7 mW | `signoff run`, ir |
-| Sign-off of the ECO | SIGNOFF PASS | `SIGNOFF PASS deframer_eco: 28 passed` (DRC, LVS, routing, equiv and frozen among them); `lock` N/A in the clone, `signoff lock` passed in the working checkout | `make eco-signoff`, clean clone of `e144165` |
-| Own checks on the ECO's layout | pass | four-state simulation of RTL and netlist, cell mix, clock trees in both modes at SS, TT and FF, and the scan flush through all eight chains passed | `make eco-own-checks` within `make eco-signoff`, clean clone of `e144165` |
-| Views and `check-views` | pass | `check_views` PASS on the 19 views, pin table identical to release 1.0's, both bad cases refused | `make eco-check-views`, clean clone of `e144165` |
+| Detailed-route markers | none | 0 after the twelfth pass (first full run); `routing` passed | `flow/detail_route.tcl`, `signoff run` |
+| Setup slack, routed and extracted | at least 0 | func: +18.1 ps (SS), +218.6 (TT), +277.1 (FF) | `signoff run`, slack |
+| Hold slack, routed and extracted | at least 0 | func: +25.3 / +10.9 / +2.1 ps; shift: +2.4 / +2.7 / +0.6 ps (SS / TT / FF) | `signoff run`, slack |
+| Insertion delay, `clk_core` and `clk_fec` | at most 350 ps | 239.7 ps, 199.8 ps (SS) | `scripts/clock_tree.tcl` on the final SPEF |
+| Skew, SRAM pins included | at most 80 ps | `clk_core` 64.2 / 51.5 / 46.6 ps, `clk_fec` 56.7 / 46.6 / 41.6 ps (SS / TT / FF); in shift at most 67.7 ps (SS) | `scripts/clock_tree.tcl` on the final SPEF |
+| Clock-pin slew at TT | at most 60 ps | 19.0 ps | `signoff run`, clocks |
+| Hold buffers | at most 8% of cell area | 3.30% (shift 0.74, SRAM pins 0.48, crossings 0.01, functional 2.07) | `scripts/cell_mix.tcl` |
+| SLVT cells | at most 25% | 3.0% (1,658 of 55,719 cells) | `scripts/cell_mix.tcl` |
+| Static IR drop | at most 3% per rail | 2.04% VDD, 2.27% VSS at 115.6 mW | `signoff run`, ir |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS deframer_compact: 27 passed`; `lock` N/A in the clone, `signoff lock` passed in the working checkout | `make compact-signoff`, clean clone of `1d8560c` |
+| Own checks on the layout | pass | four-state simulation of the RTL and the netlist, cell mix, clock trees in both modes at SS, TT and FF, and the scan flush through all eight chains passed | `make compact-own-checks` within `make compact-signoff` |
+| Views and `check-views` | pass | `check_views` PASS on the 19 views, both bad cases refused; the pin table has release 1.0's order, edges and layers, with new positions | `make compact-check-views` |
 
 ## Releases
 
 | Release | Commit | What it is | Sign-off | Record |
 |---|---|---|---|---|
+| 2.0 | `1d8560c` | Compact derivative: release 1.1 on a 165.456 x 100.440 um outline | `make compact-signoff`, `SIGNOFF PASS deframer_compact: 27 passed` | [runs/compact_2_0.rst](runs/compact_2_0.rst) |
+| 1.1 | `e144165` | ECO 1, lock-lost bit, on release 1.0's layout | `make eco-signoff`, `SIGNOFF PASS deframer_eco: 28 passed` | [runs/eco_1.rst](runs/eco_1.rst) |
 | 1.0 | `bc1970d` | The block | `make signoff`, `SIGNOFF PASS deframer: 27 passed` | [runs/release_1_0.rst](runs/release_1_0.rst) |
-| 1.1 | `e144165` | ECO 1, lock-lost bit | `make eco-signoff`, `SIGNOFF PASS deframer_eco: 28 passed` | [runs/eco_1.rst](runs/eco_1.rst) |
-| 2.0 | none yet | Compact derivative on a 165.456 x 100.440 um outline | `make compact-signoff`, not yet signed off | none yet |
 
 ## Release 2.0: compact derivative
 
 Release 2.0 is the same block, with release 1.1's function, clocks, modes, ports, pin orders and targets, on an
-outline 13% smaller: 165.456 x 100.440 um (16,618.4 um2), its core 59.8% full at the first placement against the
-release's 52%. The specification gives the 60% rule and the derivative's floorplan (section Compact derivative). The
-flow's own files are in `flow/compact/` (floorplan, pins, power grid, global placement, timing read as sign-off
-reads it, and the make targets `compact-*`), the stages in between are the release's, and the last violations are
-fixed by ECO 1's repair sequence on the routed layout. The build folder is `build/compact`, and the sign-off
-configuration `signoff/deframer_compact.toml`, which adds the goal `die_area_um2` at most 16,618.4.
+outline 13% smaller: 165.456 x 100.440 um against 178.416 x 107.460 um. Its core is sized for 60% starting
+utilisation, against the release's 52%, and the specification gives that rule and the derivative's floorplan
+(section Compact derivative). The RTL is the released RTL with ECO 1's patch, applied to a copy by `make eco-source`.
 
-Status: placed. The placement passed the compact floorplan check and routed globally with no overflow, with
-`clk_core` at +84.0 ps and `clk_fec` at +3.1 ps at SS with ideal clocks (`runs/compact_placement.rst`). The
-back end and sign-off have not run yet, so release 2.0 is not signed off.
+The flow's own files are in `flow/compact/`: the floorplan with the pins, the power grid, global placement, the slew
+swap on the routed layout, timing read as sign-off reads it, the floorplan check's figures, and the make targets
+`compact-*`. The stages in between are the release's, and the last violations are fixed by ECO 1's repair sequence
+(`eco/repair.tcl`) on the routed layout. The build folder is `build/compact`, and the sign-off configuration
+`signoff/deframer_compact.toml` includes the locked limits and adds the goal `die_area_um2` at most 16,618.401.
+`runs/compact_placement.rst` records the placement trials, and `runs/compact_2_0.rst` the full runs and the
+comparison with release 1.1.
+
+What was found on the way:
+
+- With the SRAM rows abutting, no free rows are left outside the fences, and 184 cells that no region claimed held
+  global placement at 8.7% overflow until it diverged. Every cell now joins a region.
+- The lane strips at 61% need a target density of 0.74, and the south strip is 58% full, not 50%, so that both keep
+  the placer's margin.
+- The first full run put three crossbar flop inputs over the 320 ps slew limit at SS. The ECO sequence makes no Vt
+  swaps, so a slew stage now swaps their drivers to SLVT before it.
+- The die's area is 16,618.40064 um2, which the goal of 16,618.4 refused by 0.0006 um2. The goal now states the
+  die's area rounded up at the third decimal.
 
 ## Earlier releases
 
 The full targets tables and notes of releases 1.0 and 1.1 are kept in [Release history](doc/release_history.rst).
+Release 1.1's layout is `runs/routed_eco.png`, and release 1.0's `runs/routed.png`.
 
 ## Open items
 
 None of these fails a check. [Release history](doc/release_history.rst), sections Release 1.1 and Release 1.0, gives
-their causes.
+the causes of the earlier releases' items.
+
+- Release 2.0's release run started from the build folder of the first full run (commit `dfeb7ab`), whose stage
+  inputs up to detailed routing are those of `1d8560c`. A build of `1d8560c` from an empty folder has not been run.
+- `flow/compact/floorplan.tcl`, `power_grid.tcl` and `timing.tcl` repeat most of the released `flow/floorplan.tcl`,
+  `flow/power_grid.tcl` and `flow/timing.tcl`, and `flow/compact/corner.tcl` the Liberty copy of `eco/repair.tcl`,
+  because the released files stay as they are so that `make signoff` and `make eco-signoff` rebuild releases 1.0 and
+  1.1. A later release can make both outlines share one script.
+- Release 2.0's shift hold at FF is +0.55 ps, on a path into the register file's acknowledge synchroniser, against
+  the release's +1.3 ps. The derivative's clock tree and global-route repairs (`flow/cts_repair.tcl`,
+  `flow/shift_repair.tcl`, `flow/route.tcl`) read shift hold as the released flow does; only its final repair and
+  reports read it as sign-off does.
 
 - The frozen check's `except` does not list the 269 fill cells taken out under ECO 1's new cells, because the check
   does not count fill under `placement` and fails an `except` entry that matches no change. The ECO's reports
@@ -88,7 +116,7 @@ their causes.
 - Sign-off models each SRAM at 9.2 mW, and the grid meets 3% at that figure. The requirement names 3 mW.
 - The SRAM has one typical view, so its paths, its share of the skew, power and drop are estimates.
 - The views hold one SPEF for every corner, because the kit has one set of extraction rules.
-- `drc` runs the deck on a draw of 40 of the die's 198 windows.
+- `drc` runs the deck on a draw of windows: 40 of the released die's 198, and 38 of the compact die's 187.
 - A clean clone has no locked limits beside it, so its `lock` check reads N/A.
 
 ## Building
@@ -119,7 +147,9 @@ it to a cache by hand if you like).
 at 12 threads (detailed routing 52 minutes), and `signoff run` another 26 minutes.
 The release 1.1 run (`make eco-signoff` with release 1.0's build in place) took 1 h 41 min at 12 threads, 45 minutes
 of it for the ECO's edit, route and repair, and `make eco-check-views` another 14 minutes.
-`make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. The clock trim runs in `flow/route.tcl` on the
+The compact derivative's first full run took 6,547 s of stages to the GDS at 12 threads (detailed routing 63
+minutes), and its sign-off run 24 minutes. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and so
+does `make compact-signoff` with the same flag for the derivative's rows. The clock trim runs in `flow/route.tcl` on the
 global routes.
 
 ## Layout of the repository
