@@ -336,13 +336,12 @@ removed and a timing model with an output turned into an input.
 Release 1.1
 ===========
 
-Release 1.1 will be release 1.0 with ECO 1, which adds bit 3 of ``LANE_STATUS[s]``, a sticky lock-lost bit per lane.
-It is not released yet, because the ECO's route is not closed (README, Status). The bit, its reset value and its
-release are given in the ECO's copy of *Deframer interface* (``make eco-source`` writes it to
-``build/eco/source/doc``). The ports, pins, pin order, outline and every released cell stay as they are. The ECO adds
-55 cells on fill sites: eight scan flops on their lanes' gated clocks, their logic, and the gathering of the bit into
-the snapshot read path. ``make eco-views`` will write the views of release 1.1 to ``build/eco/views``, in the same set
-and format as those of release 1.0.
+Release 1.1 (commit ``e144165``, record *ECO 1 on release 1.0: lock-lost bit*) is release 1.0 with ECO 1, which adds
+bit 3 of ``LANE_STATUS[s]``, a sticky lock-lost bit per lane. The bit, its reset value and its release are given in
+the ECO's copy of *Deframer interface* (``make eco-source`` writes it to ``build/eco/source/doc``). The ports, pins,
+pin order, outline and every released cell stay as they are. The ECO adds 55 cells on fill sites: eight scan flops on
+their lanes' gated clocks, their logic, and the gathering of the bit into the snapshot read path. ``make eco-views``
+writes the views of release 1.1 to ``build/eco/views``, in the same set and format as those of release 1.0.
 
 Each new flop joins its lane's chain after that lane's ``lock_state[1]`` register, so four chains grow and two of
 them change polarity.
@@ -390,6 +389,115 @@ them change polarity.
 
 1,365 edges load or unload the longest chain. The chain report of the ECO build (``build/eco/reports/scan_chains.txt``)
 lists the flops in order.
+
+Release 2.0
+===========
+
+Release 2.0 (commit ``1d8560c``, record *Compact derivative: full runs and release*) is the compact derivative:
+release 1.1's function, ports, pin order, clocks and constraints on a block of 165.456 x 100.440 um. Its ports and
+registers are those of release 1.1, so the ECO's copy of *Deframer interface* describes it. The pins keep their
+order, edges and layer at new positions, and the supply mesh keeps its pitch. ``make compact-views`` writes its views
+to ``build/compact/views``, in the same set and format as those of release 1.0, and the tables below come from them
+(``make integration-tables`` on that folder). Read them in place of the tables of release 1.0 when you integrate
+release 2.0.
+
+.. list-table:: Clock insertion at the block pins, earliest register / mean / latest register, in ps, release 2.0 run
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``
+     - 172.6 / 190.1 / 216.0
+     - 133.3 / 146.9 / 168.9
+     - 112.3 / 124.1 / 145.5
+   * - ``clk_fec``
+     - 136.6 / 148.1 / 176.2
+     - 108.5 / 117.6 / 141.7
+     - 93.8 / 101.9 / 123.9
+   * - ``pclk``
+     - 90.8 / 98.4 / 106.6
+     - 70.4 / 76.6 / 83.2
+     - 59.7 / 65.2 / 70.9
+   * - ``scan_clk`` (shift)
+     - 147.7 / 195.1 / 233.2
+     - 118.9 / 153.4 / 179.8
+     - 103.7 / 131.1 / 156.0
+
+.. list-table:: Data port budgets as written in the hand-off constraints, in ps, release 2.0 run
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Delay
+     - SS
+     - TT
+     - FF
+   * - ``rx_*`` input, ``-max`` (360 ps budget)
+     - 565.3
+     - 519.3
+     - 493.6
+   * - ``rx_*`` input, ``-min`` (0 ps budget)
+     - 174.9
+     - 134.5
+     - 114.6
+   * - ``fec_*`` output, ``-max`` (410 ps budget)
+     - 249.0
+     - 282.7
+     - 300.2
+   * - ``fec_*`` output, ``-min`` (0 ps budget)
+     - -135.2
+     - -108.0
+     - -93.9
+
+Skew at every sink, SRAM clock pins included, is 64.2 / 51.5 / 46.6 ps on ``clk_core`` and 56.7 / 46.6 / 41.6 ps on
+``clk_fec`` (SS / TT / FF), and the latest sinks arrive at 239.7 and 199.8 ps at SS. Scan stitching of the derivative
+ran on its own placement, so its chains differ from release 1.1's.
+
+.. list-table:: Scan chains of release 2.0, from its chain report and scan flush
+   :header-rows: 1
+   :widths: 12 20 16 30
+
+   * - Chain
+     - Domain
+     - Flops
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - ``clk_core``
+     - 1,363
+     - inverted
+   * - 1
+     - ``clk_core``
+     - 1,363
+     - inverted
+   * - 2
+     - ``clk_core``
+     - 1,364
+     - not inverted
+   * - 3
+     - ``clk_core``
+     - 1,363
+     - inverted
+   * - 4
+     - ``clk_core``
+     - 1,364
+     - not inverted
+   * - 5
+     - ``clk_fec``
+     - 786
+     - not inverted
+   * - 6
+     - ``clk_fec``
+     - 787
+     - inverted
+   * - 7
+     - ``pclk``
+     - 514
+     - not inverted
+
+The bumps of the compact die are the released rule's 14, at the same coordinates as on the released die, and
+``signoff/deframer_compact.toml`` lists the feed points on M9 that its power grid reports.
 
 Estimates
 =========

@@ -22,7 +22,8 @@ the own checks passed on its layout, and `make compact-check-views` passed on it
 The clone started from the build folder of the first full run, a clean clone of commit `dfeb7ab` whose stage inputs
 up to detailed routing are those of `1d8560c`, so that only the stages from the fill onward ran again. Releases 1.0
 (`bc1970d`) and 1.1 (`e144165`) stay signed off. The stage inputs that `make signoff` and `make eco-signoff` hash
-are unchanged, and neither was run again for release 2.0. `signoff/pending` is empty.
+are unchanged, and neither was run again for release 2.0. `signoff/pending` is empty. CI (`.ci/run`) passed on a
+clean clone of commit `eb3a5dd` (6 passed, 0 failed, 544 s).
 
 The figures below come from the release run of release 2.0, `make compact-signoff THREADS=12 SIGNOFF_FLAGS="-j 10
 --record"` and then `make compact-check-views THREADS=4` in a clean clone of commit `1d8560c`, except where a row
