@@ -40,14 +40,19 @@ proc area {inst} {
 }
 
 # Sort the instances
-# Taps, fill and decap serve no function and stay out of the cell counts, as in the sign-off figures.
+# Taps, fill and decap serve no function and stay out of the cell counts, as in the sign-off figures. Spare cells
+# (instances spare_*) are a class of their own: the cell counts, the SLVT share and the hold buffers' share are the
+# design's cells alone, with the figures including spares printed beside them.
 set cells {}
 set macros {}
 set physical {}
+set spares {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
-  if {[$master isBlock]} {
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares $inst
+  } elseif {[$master isBlock]} {
     lappend macros $inst
   } elseif {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL} || [string match DECAP* $name]
             || [string match FILLER* $name]} {
@@ -66,8 +71,14 @@ set cell_area 0.0
 foreach inst $cells {
   set cell_area [expr {$cell_area + [area $inst]}]
 }
+set spare_area 0.0
+foreach inst $spares {
+  set spare_area [expr {$spare_area + [area $inst]}]
+}
 puts [format "cell_mix: %d standard cells, %.1f um2; %d macros; %d tap, fill and decap cells" \
   [llength $cells] $cell_area [llength $macros] [llength $physical]]
+puts [format "cell_mix: %d spare cells, %.1f um2, left out of the cell figures; with them %d cells, %.1f um2" \
+  [llength $spares] $spare_area [expr {[llength $cells] + [llength $spares]}] [expr {$cell_area + $spare_area}]]
 
 # Count SLVT cells against their share
 set slvt 0
@@ -82,6 +93,11 @@ set share [expr {100.0 * $slvt / [llength $cells]}]
 set verdict [expr {$share <= 25.0 ? "PASS" : "FAIL"}]
 puts [format "cell_mix: SLVT %6d cells  %5.1f%% of cells (limit 25%%), %5.1f%% of area  %s" \
   $slvt $share [expr {100.0 * $slvt_area / $cell_area}] $verdict]
+set spare_slvt [llength [lsearch -all [lmap inst $spares {[$inst getMaster] getName}] *_ASAP7_75t_SL]]
+if {[llength $spares]} {
+  puts [format "cell_mix: SLVT with spares %6d cells  %5.1f%% of cells" [expr {$slvt + $spare_slvt}] \
+    [expr {100.0 * ($slvt + $spare_slvt) / ([llength $cells] + [llength $spares])}]]
+}
 if {$verdict eq "FAIL"} {
   fail [format "SLVT share %.1f%% is over 25%%" $share]
 }
@@ -267,6 +283,10 @@ set share [expr {100.0 * $buffer_area / $cell_area}]
 set verdict [expr {$share <= 8.0 ? "PASS" : "FAIL"}]
 puts [format "cell_mix: hold buffers %6d cells %8.1f um2  %5.2f%% of standard-cell area (limit 8%%)  %s" \
   $buffers $buffer_area $share $verdict]
+if {[llength $spares]} {
+  puts [format "cell_mix: hold buffers with spares in the area  %5.2f%% of standard-cell area" \
+    [expr {100.0 * $buffer_area / ($cell_area + $spare_area)}]]
+}
 foreach {cause label} {shift "shift" sram "SRAM pins" crossings "crossings" functional "functional"} {
   puts [format "cell_mix:   %-11s %6d cells %8.1f um2  %5.2f%%" $label [dict get $hold_count $cause] \
     [dict get $hold_area $cause] [expr {100.0 * [dict get $hold_area $cause] / $cell_area}]]
@@ -291,12 +311,13 @@ proc box {rect} {
 set core [box [$block getCoreArea]]
 set core_area [expr {double([lindex $core 2] - [lindex $core 0]) * ([lindex $core 3] - [lindex $core 1]) / $dbu / $dbu}]
 set used 0.0
-foreach inst [concat $cells $macros $physical] {
+foreach inst [concat $cells $macros $physical $spares] {
   if {[[$inst getMaster] getType] ne "CORE_SPACER" && ![string match FILLER* [[$inst getMaster] getName]]} {
     set used [expr {$used + [area $inst]}]
   }
 }
-puts [format "cell_mix: utilisation core %28.1f%% (cells, taps and SRAMs over the core)" [expr {100.0 * $used / $core_area}]]
+puts [format "cell_mix: utilisation core %28.1f%% (cells, taps, spares and SRAMs over the core)" \
+  [expr {100.0 * $used / $core_area}]]
 set regions [$block getRegions]
 if {[llength $regions] == 0} {
   fail "the database has no placement regions"
@@ -311,7 +332,7 @@ foreach region $regions {
     }
   }
   set filled 0.0
-  foreach inst [concat $cells $physical] {
+  foreach inst [concat $cells $physical $spares] {
     if {[[$inst getMaster] getType] eq "CORE_SPACER" || [string match FILLER* [[$inst getMaster] getName]]} {
       continue
     }

@@ -12,6 +12,9 @@ set south_spans {}
 set rows_below_srams 0
 set pins_over_rows {}
 set pins_west_of_srams {}
+set spare_clusters 0
+set spare_kit {}
+set spare_distance 25.0
 if {[info exists ::env(RULES)] && $::env(RULES) ne ""} {
   puts "check: rules of $::env(RULES)"
   source $::env(RULES)
@@ -63,8 +66,10 @@ if {[llength $outline]} {
 
 # Utilisation of the core and of each region, whose cells must lie inside it
 # Global placement leaves a few added cells on the halo of an SRAM, up to 3 um outside their region, until
-# legalising moves them in.
+# legalising moves them in. The core's rule holds the design's own cells, taps and SRAMs, which sized it; spare
+# cells are reported beside it.
 puts "check: utilisation"
+source scripts/spare_rules.tcl
 set tolerance [expr {round(3.0 * $dbu)}]
 proc inside {x y box {margin 0}} {
   return [expr {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin}]
@@ -72,11 +77,17 @@ proc inside {x y box {margin 0}} {
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set used 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
-  set used [expr {$used + [area $inst]}]
+  if {[spare_cluster_of [$inst getName]] ne ""} {
+    set spare_area [expr {$spare_area + [area $inst]}]
+  } else {
+    set used [expr {$used + [area $inst]}]
+  }
 }
 set utilisation [expr {$used / $core_area}]
-puts [format "check: core utilisation %.1f%%" [expr {100 * $utilisation}]]
+puts [format "check: core utilisation %.1f%% without spares, %.1f%% with %.1f um2 of spares" \
+  [expr {100 * $utilisation}] [expr {100 * ($used + $spare_area) / $core_area}] $spare_area]
 if {$utilisation > $max_utilisation} {
   fail [format "core utilisation %.1f%% is over %.0f%%" [expr {100 * $utilisation}] [expr {100 * $max_utilisation}]]
 }
@@ -279,7 +290,7 @@ foreach inst [$block getInsts] {
   if {[string match DFF* $master]} {
     fail "[$inst getName] is a $master, which has no scan input"
   }
-  if {[string match SDFH* $master]} {
+  if {[string match SDFH* $master] && [spare_cluster_of [$inst getName]] eq ""} {
     incr scan_flops
     set enable [[$inst findITerm SE] getNet]
     if {$enable eq "NULL" || [$enable getName] ne "scan_en"} {
@@ -290,7 +301,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "check: $scan_flops scan flops"
+puts "check: $scan_flops scan flops, spares left out"
+
+# Spares: clusters and cells, distance, ties, open outputs, no chain and no clock
+puts "check: spares"
+check_spare_rules $block $spare_clusters $spare_kit $spare_distance
 
 # Layers: signals on M1 to M7, and M8 and M9 for the supply alone
 puts "check: layers"

@@ -53,9 +53,11 @@ done
 
 # Hold the report to the netlist
 # A report left over from an older database would test the wrong lengths.
-flops=$(grep -cE "^ *SDFH[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ " "$netlist_copy")
-[ "$flops" -eq "$total" ] || fail "$netlist has $flops scan flops and $chains lists $total"
-echo "scan_flush: $flops scan flops in the netlist and the report"
+# Spare flops (instances spare_*) are tied, on no chain, and left out of the count.
+flops=$(grep -E "^ *SDFH[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ " "$netlist_copy" | grep -cvE "^ *SDFH[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ spare_") || true
+spares=$(grep -cE "^ *SDFH[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ spare_" "$netlist_copy") || true
+[ "$flops" -eq "$total" ] || fail "$netlist has $flops scan flops besides spares and $chains lists $total"
+echo "scan_flush: $flops scan flops in the netlist and the report, $spares spare flops left out"
 
 # Copy the SRAM model with its monitor calls unqualified
 # Icarus can not call a package function as a statement, but it can call an imported one.

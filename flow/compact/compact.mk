@@ -15,10 +15,10 @@ COMPACT_SDC := $(SDC_FUNC) $(SDC_SHIFT)
 INPUTS_COMPACT_SYNTH := $(ECO_PATCHES) $(RTL_FILES) design.json flow/synth.tcl
 INPUTS_COMPACT_FLOORPLAN := $(SETUP) flow/scan.tcl flow/compact/floorplan.tcl
 INPUTS_COMPACT_PDN := $(SETUP) flow/compact/power_grid.tcl
-INPUTS_COMPACT_GPLACE := $(SETUP) flow/compact/global_place.tcl $(SDC_FUNC)
+INPUTS_COMPACT_GPLACE := $(SETUP) flow/compact/global_place.tcl flow/compact/spares.tcl $(SDC_FUNC)
 INPUTS_COMPACT_PLACE := $(INPUTS_PLACE)
 INPUTS_COMPACT_REPORTS := $(INPUTS_REPORTS)
-INPUTS_COMPACT_SCAN := $(INPUTS_SCAN)
+INPUTS_COMPACT_SCAN := $(INPUTS_SCAN) flow/compact/scan_chains.tcl
 INPUTS_COMPACT_CTS := $(SETUP) flow/corners.tcl flow/cts.tcl flow/cts_repair.tcl flow/shift_repair.tcl \
   flow/compact/corner.tcl flow/compact/timing.tcl scripts/clock_tree.tcl $(COMPACT_SDC)
 INPUTS_COMPACT_ROUTE := $(INPUTS_ROUTE)
@@ -118,7 +118,7 @@ $(COMPACT)/reports/placed.png: $(COMPACT)/compact-reports.stamp $(COMPACT)/5_pla
 	@cat $(COMPACT)/reports/timing_func.txt $(COMPACT)/reports/timing_shift.txt $(COMPACT)/reports/utilisation.txt
 
 $(COMPACT)/5_scan.odb: $(COMPACT)/compact-scan.stamp $(COMPACT)/5_place.odb
-	$(call compact_stage,5_scan,$(OPENROAD) -exit -no_init flow/scan_chains.tcl)
+	$(call compact_stage,5_scan,$(OPENROAD) -exit -no_init flow/compact/scan_chains.tcl)
 	@grep "^scan:" $(COMPACT)/logs/5_scan.log
 
 $(COMPACT)/6_cts.odb: $(COMPACT)/compact-cts.stamp $(COMPACT)/5_scan.odb
@@ -206,9 +206,37 @@ compact-own-checks: $(COMPACT)/6_final.done $(ECO_SOURCE)/design.json
 	  XCHECK_NETLIST=$(COMPACT)/6_final.v CELL_MIX_DATABASE=$(COMPACT)/6_final.odb \
 	  CLOCK_TREE_DATABASE=$(COMPACT)/6_final.odb CLOCK_TREE_SPEF=$(COMPACT)/6_final.spef \
 	  SCAN_NETLIST=$(COMPACT)/6_final.v SCAN_CHAINS=$(COMPACT)/reports/scan_chains.txt
+	$(MAKE) --no-print-directory compact-spares compact-test-spares
 
-compact-views: $(COMPACT)/6_final.gds
+# Spare rules on the final database, and each bad case refused by its rule there too
+SPARE_CHECK = DATABASE=$(COMPACT)/6_final.odb RULES=$(COMPACT_RULES) CHAINS=$(COMPACT)/reports/scan_chains.txt \
+  timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit -no_init -no_splash scripts/check_spares.tcl
+.PHONY: compact-spares compact-test-spares
+compact-spares: $(COMPACT)/6_final.done | $(COMPACT_CHECKS)
+	$(SPARE_CHECK) > $(COMPACT_CHECKS)/spares.log 2>&1 || { grep "^FAIL\|^spares:" $(COMPACT_CHECKS)/spares.log; exit 1; }
+	@grep "^spares:" $(COMPACT_CHECKS)/spares.log
+
+compact-test-spares: $(COMPACT)/6_final.done | $(COMPACT_CHECKS)
+	@for case in tests/cases/compact_spare_*.tcl; do \
+	  log=$(COMPACT_CHECKS)/$$(basename $$case .tcl).log; \
+	  rule=$$(sed -n 's/^# Refused by: //p' $$case); \
+	  if CASE=$$case $(SPARE_CHECK) > $$log 2>&1; then echo "$$case: accepted, but should be refused"; exit 1; fi; \
+	  grep -q "^FAIL $$rule" $$log || { echo "$$case: refused, but not by its rule ($$rule), log in $$log"; exit 1; }; \
+	  echo "$$case: refused, $$(grep -m1 "^FAIL $$rule" $$log)"; \
+	done
+
+$(COMPACT_CHECKS):
+	mkdir -p $@
+
+# The hand-off views, with the spare report
+compact-views: $(COMPACT)/6_final.gds $(COMPACT)/views/spares.csv
 	$(COMPACT_MAKE) views
+
+$(COMPACT)/views/spares.csv: $(COMPACT)/6_final.done flow/compact/floorplan_rules.tcl scripts/check_spares.tcl \
+    scripts/spare_rules.tcl
+	mkdir -p $(COMPACT)/views
+	REPORT=$@ $(SPARE_CHECK) > $(COMPACT)/logs/views_spares.log 2>&1 || { rm -f $@; tail -5 $(COMPACT)/logs/views_spares.log; exit 1; }
+	@grep "^spares:" $(COMPACT)/logs/views_spares.log
 
 compact-check-views: compact-views
 	$(COMPACT_MAKE) check-views test-check-views

@@ -16,3 +16,12 @@ set south_spans {
 set rows_below_srams 10
 set pins_over_rows {clk_fec rst_fec_n}
 set pins_west_of_srams {scan_*}
+
+# Spare cells (specification, section Spare cells): 44 clusters of 13 cells, every standard cell within 25 um
+# (Manhattan) of a cluster's middle
+set spare_clusters 44
+set spare_kit {
+  SDFHx1_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 INVx1_ASAP7_75t_L 2 AOI22x1_ASAP7_75t_L 1
+  OAI22x1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1 BUFx4f_ASAP7_75t_L 1 TIELOx1_ASAP7_75t_L 1
+}
+set spare_distance 25.0

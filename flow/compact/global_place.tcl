@@ -7,5 +7,9 @@ open_stage 3_pdn
 # allowance for pins. The release's margin of about ten points between them and the target is kept.
 global_placement -density 0.74 -overflow 0.05
 join_regions
+
+# Spare clusters on fixed sites where the placer left room; the legaliser moves the design's cells off them
+source flow/compact/spares.tcl
+puts "spares: [create_spares [ord::get_db_block]] clusters created"
 check_supplies
 write_db $build/4_gplace.odb
