@@ -242,3 +242,52 @@ the architecture, the released floorplan and budget sections and the derivative'
        span ends at 86.0 um, west of the SRAMs' halo.
      - the compact floorplan check (rows below the SRAMs, pins over them, scan pins west of the halo) and its bad
        cases ``tests/cases/compact_*.tcl``; the ``clk_fec`` root in ``make compact-cts``
+
+Spare cells review
+==================
+
+The plan of the spare cells (release 2.1) was reviewed from the requirements, the released specification's floorplan
+and budget sections with its section Compact derivative, the spare-cell plan, the flow and own-check scripts that the
+spares pass through, and the sign-off command's notes, for faults in the flow, the checks and the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The spare flop is ``SDFHx1``, the functional flops' master, and three scripts select flops by ``SDFH*``: the
+       chain stitcher traces each one's clock and stops on a clock that comes from a tie cell, the floorplan check
+       wants scan enable on ``scan_en`` (88 failures), and the scan flush counts every ``SDFH*`` in the final netlist
+       against the chains (88 over).
+     - high
+     - Every spare's name begins with ``spare_``, and those three scripts leave such names out: the compact scan stage
+       runs the released stitcher with that one selection changed (``flow/compact/scan_chains.tcl``), and the
+       floorplan check and the scan flush skip ``spare_*``. The flush expects the chain flops alone.
+     - the scan stage and the scan flush in the release run of release 2.1; the spare rule "chain" in the floorplan
+       check and in ``scripts/check_spares.tcl`` (which also reads the chain report), refusing
+       ``tests/cases/compact_spare_on_chain.tcl``
+   * - S2
+     - The plan gave 1.3 um2 a cluster, but the Liberty areas give 1.793 um2, 78.9 um2 for 44 clusters. Release 2.0's
+       placement filled 59.6% of the core, so with spares the floorplan check's 60% rule would read 60.1% and fail.
+     - high
+     - The figures are corrected (specification, section Spare cells). The outline stays, and the 60% rule, which
+       sized the core from the design's own cells, taps and SRAMs, is held to those, with the utilisation including
+       spares printed beside it.
+     - the compact floorplan check in CI, which prints both figures (59.6% and 60.1% on release 2.0's global
+       placement with the spares added)
+   * - S3
+     - The floorplan check counts every instance, fill included, against 60%, and takes any cell in a fence that
+       belongs to no region as a fault, so every filler fails it. CI runs it only on the placed database, where spares
+       made in a later stage would read zero.
+     - medium
+     - The spares are created at the end of the compact global placement stage, so CI's floorplan check sees them.
+       The rules on the final database (count, distance, places, ties, open outputs, no chain and no clock net) are in
+       ``scripts/check_spares.tcl``, which leaves fill out, and run within ``make compact-signoff``.
+     - the spare rules in the floorplan check in CI and in ``make compact-spares`` within ``make compact-signoff``;
+       each rule refuses its bad case ``tests/cases/compact_spare_*.tcl`` on the placed database (``make
+       compact-test-checks``) and on the final one (``make compact-test-spares``)

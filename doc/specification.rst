@@ -996,3 +996,130 @@ cell from the die's lower-left corner, and every bump whose middle lies over the
 carry the same 14 bumps at the same coordinates, the compact die's east column 3 um inside its edge, and the current
 per bump stays the same. ``signoff/deframer_compact.toml`` lists the feed points that ``flow/compact/power_grid.tcl``
 reports.
+
+Spare cells
+===========
+
+Release 2.1 is release 2.0 with spare cells in its base layers, so that a small functional change can later be made
+in the metal layers alone. The RTL, the synthesised netlist, the testbench, clocks, modes, SDC, outline, regions,
+pins, power grid and targets are release 2.0's. The spares come from the physical flow only, and ``make compact-*``
+builds release 2.1 in ``build/compact``.
+
+Kit
+---
+
+Every cluster holds the same 13 cells, chosen for the small changes that a register or control fix needs: a state
+bit, its set and clear, a compare, and a strong driver. Every cell is LVT, of a kind that the design already uses,
+and of no ``xp`` drive, so the SLVT share does not rise. The areas are the LEF's (width times row height).
+
+==========================  =====  ==========  ==========  =============================================
+Cell                        Count  Area, um2   Total, um2  Serves as
+==========================  =====  ==========  ==========  =============================================
+``SDFHx1_ASAP7_75t_L``      2      0.3645      0.7290      state bit; a scan flop that a metal change can
+                                                           also put on a chain
+``NAND2x1_ASAP7_75t_L``     2      0.0875      0.1750      any gate
+``NOR2x1_ASAP7_75t_L``      2      0.0875      0.1750      any gate
+``INVx1_ASAP7_75t_L``       2      0.0437      0.0875      inversion; the flop's QN
+``AOI22x1_ASAP7_75t_L``     1      0.1458      0.1458      multiplexer, set and clear terms
+``OAI22x1_ASAP7_75t_L``     1      0.1458      0.1458      multiplexer, set and clear terms
+``XOR2x1_ASAP7_75t_L``      1      0.1750      0.1750      compare, parity
+``BUFx4f_ASAP7_75t_L``      1      0.1166      0.1166      driver for a long new wire
+``TIELOx1_ASAP7_75t_L``     1      0.0437      0.0437      tie for every input of the cluster
+cluster                     13                 1.7933
+==========================  =====  ==========  ==========  =============================================
+
+Every input of a spare, the flops' ``CLK``, ``SE`` and ``SI`` included, is on the net of its cluster's ``TIELOx1``,
+and every output is open. No spare is on a scan chain or on a clock net; the tied clock keeps the flops off every
+tree.
+
+Names
+-----
+
+A spare is named ``spare_<region>_c<NN>_<cell>``, for example ``spare_lane_3_c01_sdfh0``: its cluster is
+``spare_<region>_c<NN>``, numbered west to east and then south to north within the region, and its tie net is
+``spare_<region>_c<NN>_low``. Every script that selects cells by master leaves ``spare_*`` names out where a spare
+would be taken for a design cell: the chain stitcher, the floorplan check's scan rule and the scan flush's count.
+
+Clusters by region
+------------------
+
+Clusters are spread in proportion to each region's logic, and every standard cell lies within 25 um (Manhattan) of a
+cluster's middle. One percent of release 2.0's 55,719 cells is 43 clusters of 13. Each region takes its share of the
+design's placed cell area of those, rounded, or more where the 25 um reach needs more. The north band takes 16, not
+15, so that its two rows of clusters are equal, and the FEC strip takes two, because one cluster in its middle would
+leave its ends about 40 um away. Each region is cut into equal cells, across and up, with one cluster at the middle of each.
+
+The table is printed by ``scripts/spare_plan.tcl`` from release 2.0's placed database (``build/compact/5_place.odb``
+of the clean-clone run of commit ``dfeb7ab``, whose stages to placement are release 2.0's). "For 25 um" is the
+fewest clusters on such a grid that reach every cell of the region within 25 um; "Farthest" is the farthest cell of
+the region from its own clusters' middles.
+
+================  ===============  ==========  =====  =============  ==========  ==============  ==========
+Region            Size, um         Cells, um2  Share  In proportion  For 25 um   Clusters        Farthest
+================  ===============  ==========  =====  =============  ==========  ==============  ==========
+north band        163.3 x 26.2     2,438       33.6%  14.5           7 (7 x 1)   16 (8 x 2)      16.7 um
+lane, each        10.7 x 59.1      384         5.3%   2.3            2 (1 x 2)   2 (1 x 2)       19.7 to
+                                                                                                 20.1 um
+south strip       85.8 x 13.0      642         8.9%   3.8            3 (3 x 1)   4 (4 x 1)       17.1 um
+SRAM channel      20.0 x 67.0      527, 524    7.3%,  3.1            2 (1 x 2)   3 (1 x 3)       19.0 um
+                                               7.2%
+FEC strip         77.5 x 2.7       48          0.7%   0.3            2 (2 x 1)   2 (2 x 1)       20.5 um
+================  ===============  ==========  =====  =============  ==========  ==============  ==========
+
+Each lane strip and each SRAM channel takes its own clusters; the FEC strip is the rows below the SRAMs.
+
+That is 44 clusters, 572 cells and 78.9 um2: 1.03% of release 2.0's 55,719 cells, and 1.09% of its 7,253 um2 of
+placed cell area (0.99% of the 7,936 um2 of its final cell area).
+
+Utilisation
+-----------
+
+The outline stays. Its 60% rule (section Compact derivative) sized the core from the design's own cells, taps and
+SRAMs, and the floorplan check holds the rule to those. Release 2.0's placement filled 59.6% of the core; with the
+spares the core is 60.1% full, and the check prints that figure beside the rule's. The fullest regions, the lane
+strips, rise by about 0.6 points.
+
+Flow
+----
+
+``flow/compact/global_place.tcl`` creates the spares at the end of global placement, once the placer has spread the
+design's cells. For each cluster it scores every window of two adjacent rows, up to four rows and 2 um either way
+of the cluster's point, by the area of placed cells under it, and takes the emptiest, never one that covers a tap,
+leaves the region or meets a row's end. The spares are placed on legal sites there, fixed, and put in their region's
+group; the legaliser of the placement stage then moves the design's cells off them. The gates, the tie cells and the
+tie nets are dont_touch, so that no repair buffers, resizes or removes them. The spare flops are not dont_touch,
+because the tree builder stops on a dont_touch flop (ODB-0370); their tied clock keeps them off the trees, and no
+repair reaches them, since they have no timed path.
+
+The compact scan stage runs the released stitcher with the spare flops left out (``flow/compact/scan_chains.tcl``),
+since the stitcher traces each flop's clock to its domain and would stop on a tie cell. The released stitcher stays
+as it is, because release 1.0 and 1.1 hash it.
+
+Checks
+------
+
+================================  ============================================  ===========================================
+Item                              Target                                        Where
+================================  ============================================  ===========================================
+clusters and cells                44 clusters of the kit, 572 cells             floorplan check on the placed database
+                                                                                (CI); spare check on the final database
+distance                          every standard cell within 25 um of a         both
+                                  cluster's middle
+places                            fixed, in their region and its group; gates   both
+                                  and ties dont_touch
+ties                              every spare input on its cluster's tie net,   both
+                                  the tie net dont_touch
+outputs                           every spare output open                       both
+chains and trees                  no spare on a scan chain or a clock net       both; the spare check also reads the chain
+                                                                                report, and the scan flush counts the
+                                                                                chain flops alone
+utilisation                       design's own cells, taps and SRAMs at most    floorplan check, with spares beside
+                                  60% of the core
+release 2.0's targets             unchanged, both modes, SS, TT and FF          ``signoff run``, own checks
+================================  ============================================  ===========================================
+
+The floorplan check reads the placed database, where it counts every instance and takes each cell in a fence as a
+member of a region, so it cannot judge a filled database. ``scripts/check_spares.tcl`` holds the same rules
+(``scripts/spare_rules.tcl``) on the final database and leaves fill out; ``make compact-signoff`` runs it after the
+own checks, with its bad cases. The own checks count the spares as their own class: the cell mix's cell count,
+SLVT share and hold buffers' share are the design's cells alone, with the figures including spares beside them.

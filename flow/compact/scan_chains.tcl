@@ -6,11 +6,11 @@
 set file [open flow/scan_chains.tcl]
 set text [read $file]
 close $file
-set select {  if {![string match SDFH* [[$inst getMaster] getName]]} {}
+set select {  if {![string match SDFH* [[$inst getMaster] getName]]}}
 set first [string first $select $text]
 if {$first < 0 || $first != [string last $select $text]} {
   error "scan: the released stitcher's flop selection was not found exactly once"
 }
 puts "scan: spare flops (spare_*) left out of the chains"
 uplevel #0 [string map [list $select \
-  {  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {}] $text]
+  {  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]}}] $text]
