@@ -24,7 +24,7 @@ INPUTS_COMPACT_CTS := $(SETUP) flow/corners.tcl flow/cts.tcl flow/cts_repair.tcl
 INPUTS_COMPACT_ROUTE := $(INPUTS_ROUTE)
 INPUTS_COMPACT_DETAIL := $(INPUTS_DETAIL)
 INPUTS_COMPACT_REPAIR := $(SETUP) flow/finish.tcl flow/extract.tcl flow/compact/slew.tcl eco/repair.tcl eco/cells.tcl \
-  eco/reroute.tcl eco/reroute_again.tcl $(COMPACT_SDC)
+  eco/reroute.tcl flow/compact/reroute_again.tcl $(COMPACT_SDC)
 INPUTS_COMPACT_FINAL := $(SETUP) flow/compact/corner.tcl flow/compact/timing.tcl flow/image_routed.tcl \
   scripts/clock_tree.tcl $(COMPACT_SDC)
 INPUTS_COMPACT_GDS := flow/gds.py
@@ -137,21 +137,23 @@ $(COMPACT)/6_1_route.odb: $(COMPACT)/compact-detail.stamp $(COMPACT)/6_1_global_
 	$(call compact_stage,6_detail_route,$(OPENROAD) -exit -no_init flow/detail_route.tcl)
 	@grep "^route:\|Total wire length\|Total number of vias" $(COMPACT)/logs/6_detail_route.log
 
-# Route again in up to three fresh sessions while the stage before left markers
+# Route again in up to three fresh sessions while the stage before left markers, each over a wider window
 # $(1) is the stage's database and $(2) its router report without .rpt; $(2).nets lists the nets to route again.
+# A session that stops without writing the database leaves the list as it was for the next one.
 define compact_reroute
 	@for attempt in 1 2 3; do \
 	  [ -f $(2).nets ] || break; \
 	  $(MAKE) --no-print-directory compact-reroute-session COMPACT_DB=$(1) COMPACT_REPORT=$(2).rpt \
-	    COMPACT_LOG=$$(basename $(1) .odb)_again_$$attempt || exit 1; \
+	    COMPACT_ATTEMPT=$$attempt COMPACT_LOG=$$(basename $(1) .odb)_again_$$attempt || \
+	    echo "compact: attempt $$attempt stopped, $(2).nets kept"; \
 	done; \
 	if [ -f $(2).nets ]; then echo "compact: markers left on $$(wc -l < $(2).nets) nets after three fresh sessions"; exit 1; fi
 endef
 
 .PHONY: compact-reroute-session
 compact-reroute-session:
-	$(call compact_stage,$(COMPACT_LOG),ECO_DB=$(COMPACT_DB) ECO_REPORT=$(COMPACT_REPORT) $(OPENROAD) -exit -no_init \
-	  eco/reroute_again.tcl)
+	$(call compact_stage,$(COMPACT_LOG),ECO_DB=$(COMPACT_DB) ECO_REPORT=$(COMPACT_REPORT) ATTEMPT=$(COMPACT_ATTEMPT) \
+	  $(OPENROAD) -exit -no_init flow/compact/reroute_again.tcl)
 	@grep "^reroute: pass\|markers name\|more nets\|no markers\|left in markers" $(COMPACT)/logs/$(COMPACT_LOG).log
 
 # Fill the routed rows and swap slow drivers of steep inputs to SLVT, then fix the last violations as ECO 1 did on
