@@ -499,6 +499,162 @@ ran on its own placement, so its chains differ from release 1.1's.
 The bumps of the compact die are the released rule's 14, at the same coordinates as on the released die, and
 ``signoff/deframer_compact.toml`` lists the feed points on M9 that its power grid reports.
 
+Release 2.1
+===========
+
+Release 2.1 (not released; its candidate is commit ``c4d120a``, record *Release 2.1: spare cells*) is release 2.0 with
+44 clusters of spare cells in its base layers, so that a small functional change can be made in the metal layers
+alone. Its ports, registers, pins, clocks, constraints and supply are release 2.0's, and the tables of release 2.0
+above hold for it, with the figures below from the candidate's run in their place (``make integration-tables`` on its
+views). ``make compact-views`` writes its views to ``build/compact/views``, with the spare report ``spares.csv``
+beside them.
+
+.. list-table:: Clock insertion at the block pins, earliest register / mean / latest register, in ps, release 2.1 candidate run (c4d120a)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``
+     - 173.1 / 190.5 / 213.3
+     - 133.8 / 147.2 / 168.2
+     - 112.9 / 124.4 / 144.8
+   * - ``clk_fec``
+     - 132.2 / 146.0 / 175.6
+     - 104.6 / 115.7 / 140.8
+     - 90.2 / 100.0 / 122.6
+   * - ``pclk``
+     - 90.5 / 99.0 / 106.9
+     - 69.9 / 77.2 / 83.5
+     - 59.1 / 65.7 / 71.2
+   * - ``scan_clk`` (shift)
+     - 143.6 / 193.8 / 234.3
+     - 115.3 / 152.1 / 179.0
+     - 100.3 / 129.9 / 153.8
+
+.. list-table:: Data port budgets as written in the hand-off constraints, in ps, release 2.1 candidate run (c4d120a)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Delay
+     - SS
+     - TT
+     - FF
+   * - ``rx_*`` input, ``-max`` (360 ps budget)
+     - 565.9
+     - 518.7
+     - 494.6
+   * - ``rx_*`` input, ``-min`` (0 ps budget)
+     - 175.1
+     - 135.8
+     - 114.2
+   * - ``fec_*`` output, ``-max`` (410 ps budget)
+     - 251.4
+     - 284.8
+     - 302.1
+   * - ``fec_*`` output, ``-min`` (0 ps budget)
+     - -133.3
+     - -106.1
+     - -92.0
+
+Using the spares
+----------------
+
+*Receive deframer specification*, section Spare cells, gives the kit, the names and the clusters. The spare report
+``spares.csv`` lists every spare with its cell, cluster, region, origin in um and orientation. Each cluster holds two
+``SDFHx1``, two ``NAND2x1``, two ``NOR2x1``, two ``INVx1``, an ``AOI22x1``, an ``OAI22x1``, an ``XOR2x1``, a
+``BUFx4f`` and the ``TIELOx1`` that ties all their inputs, every one LVT. All spares are fixed in place, and their
+outputs are open.
+
+Freeing a spare and connecting it:
+
+1. The gates, the tie cells and each cluster's tie net ``spare_<region>_c<NN>_low`` are dont_touch, and OpenDB
+   refuses to disconnect a pin of a dont_touch instance (ODB-0370) or net (ODB-0372). Clear the flag on the spare
+   gate (``$inst setDoNotTouch 0``) and on its cluster's tie net, and set it again on the tie net once the edit is
+   made, so that later repairs keep the cluster's other spares.
+2. Disconnect each input pin that the change uses from the tie net and connect it to its new net, and connect the
+   spare's output to the net that it is to drive. Inputs that the change does not use stay on the tie and read 0,
+   which the choice of gate must allow for.
+3. Route as a metal-only change on the final database: ``global_route -start_incremental``, the edits,
+   ``odb::dbWire_destroy`` on every net whose pins changed (the tie net among them), ``global_route
+   -end_incremental`` and ``detailed_route``, with the fill left in place. Extract, time both modes at SS, TT and FF,
+   and sign off as for any layout. No cell moves, so the base layers stay as they are.
+
+A spare flip-flop in use needs:
+
+- its ``CLK`` on a leaf net of its domain's tree, not on the tree's trunk, so that its insertion delay matches its
+  neighbours'. The table below gives the nearest ungated leaf net of each clock to each cluster. Lane registers
+  behind the lane clock gates are on gated nets, which the table leaves out; a flop on such a net follows the gate's
+  enable. After the edit, skew (at most 80 ps) and insertion (at most 350 ps) must be measured again, since the
+  flop is a new sink.
+- its ``D`` from the new logic, with setup at SS and hold at SS, TT and FF met. A hold miss on the new path can be
+  mended only with spare cells: the ``BUFx4f``, or a pair of inverters, of a nearby cluster.
+- its reset built from gates: ``SDFHx1`` has none, so a state bit that must reset takes the domain's synchronised
+  reset through a spare gate into ``D``, as the RTL's synchronous resets do.
+- to join a scan chain, ``SE`` on the ``scan_en`` tree and ``SI`` from the ``QN`` of the flop before it in a chain of
+  the same clock domain, with its own ``QN`` to the ``SI`` of the flop after it. Every link inverts, so one more flop
+  inverts that chain's ``scan_out`` against ``scan_in`` once more. The chain report
+  (``build/compact/reports/scan_chains.txt``) must list the new flop at its position, since the scan flush and the
+  test patterns follow it; the shift path needs hold at FF like every link. A flop left off the chains keeps
+  ``SE`` and ``SI`` tied low.
+
+The nearest ungated leaf net of each clock to each cluster's middle, with the Manhattan distance from that middle to
+the nearest register clock pin on it, in um. The lane strips hold no ``clk_fec`` registers, so their clusters lie far
+from every ``clk_fec`` leaf.
+
+.. Printed by scripts/spare_clocks.tcl from the release 2.1 candidate run, build/compact/6_final.odb (commit c4d120a).
+
+===================  ============  ==========================================  ==========================================  ==========================================
+Cluster              Middle, um    clk_core, um                                clk_fec, um                                 pclk, um
+===================  ============  ==========================================  ==========================================  ==========================================
+channel_0_c00        107.2, 17.3   ``clknet_leaf_305_core_clock_regs`` 6       ``clknet_leaf_162_fec_clock`` 15            ``clknet_leaf_19_apb_clock`` 36
+channel_0_c01        107.2, 40.0   ``clknet_leaf_252_core_clock_regs`` 2       ``clknet_leaf_58_fec_clock`` 34             ``clknet_leaf_19_apb_clock`` 58
+channel_0_c02        105.2, 61.6   ``clknet_leaf_224_core_clock_regs`` 2       ``clknet_leaf_58_fec_clock`` 12             ``clknet_leaf_19_apb_clock`` 78
+channel_1_c00        144.0, 17.3   ``clknet_leaf_287_core_clock_regs`` 6       ``clknet_leaf_160_fec_clock`` 33            ``clknet_leaf_19_apb_clock`` 72
+channel_1_c01        144.0, 39.7   ``clknet_leaf_268_core_clock_regs`` 3       ``clknet_leaf_158_fec_clock`` 35            ``clknet_leaf_19_apb_clock`` 95
+channel_1_c02        142.5, 62.6   ``clknet_leaf_196_core_clock_regs`` 1       ``clknet_leaf_158_fec_clock`` 13            ``clknet_leaf_19_apb_clock`` 116
+fec_strip_c00        106.3, 1.4    ``clknet_leaf_292_core_clock_regs`` 7       ``clknet_leaf_162_fec_clock`` 1             ``clknet_leaf_29_apb_clock`` 24
+fec_strip_c01        145.0, 2.4    ``clknet_leaf_288_core_clock_regs`` 18      ``clknet_leaf_160_fec_clock`` 19            ``clknet_leaf_29_apb_clock`` 62
+lane_0_c00           6.0, 28.6     ``clknet_leaf_36_core_clock_regs`` 3        ``clock_trim_net_1`` 107                    ``clknet_leaf_11_apb_clock`` 19
+lane_0_c01           4.4, 59.4     ``clknet_leaf_37_core_clock_regs`` 32       ``clknet_leaf_169_fec_clock`` 91            ``clknet_leaf_11_apb_clock`` 51
+lane_1_c00           17.5, 28.6    ``clknet_leaf_33_core_clock_regs`` 3        ``clock_trim_net_1`` 96                     ``clknet_leaf_12_apb_clock`` 18
+lane_1_c01           15.2, 58.0    ``clknet_leaf_40_core_clock_regs`` 26       ``clknet_leaf_169_fec_clock`` 81            ``clknet_leaf_12_apb_clock`` 48
+lane_2_c00           27.9, 28.1    ``clknet_leaf_31_core_clock_regs`` 3        ``clock_trim_net_1`` 85                     ``clknet_leaf_13_apb_clock`` 21
+lane_2_c01           28.4, 58.6    ``clknet_leaf_39_core_clock_regs`` 18       ``clknet_leaf_169_fec_clock`` 67            ``clknet_leaf_14_apb_clock`` 51
+lane_3_c00           40.6, 28.9    ``clknet_leaf_38_core_clock_regs`` 3        ``clock_trim_net_1`` 73                     ``clknet_leaf_14_apb_clock`` 21
+lane_3_c01           40.1, 57.8    ``clknet_leaf_47_core_clock_regs`` 23       ``clknet_leaf_169_fec_clock`` 56            ``clknet_leaf_14_apb_clock`` 49
+lane_4_c00           49.2, 29.2    ``clknet_leaf_318_core_clock_regs`` 6       ``clock_trim_net_1`` 64                     ``clknet_leaf_18_apb_clock`` 21
+lane_4_c01           47.7, 57.2    ``clknet_leaf_47_core_clock_regs`` 31       ``clknet_leaf_169_fec_clock`` 49            ``clknet_leaf_18_apb_clock`` 49
+lane_5_c00           60.1, 29.2    ``clknet_leaf_333_core_clock_regs`` 6       ``clock_trim_net_1`` 54                     ``clknet_leaf_17_apb_clock`` 21
+lane_5_c01           58.8, 57.8    ``clknet_leaf_318_core_clock_regs`` 34      ``clknet_leaf_169_fec_clock`` 38            ``clknet_leaf_18_apb_clock`` 49
+lane_6_c00           69.2, 28.9    ``clknet_leaf_316_core_clock_regs`` 3       ``clock_trim_net_1`` 44                     ``clknet_leaf_21_apb_clock`` 22
+lane_6_c01           68.7, 57.5    ``clknet_leaf_60_core_clock_regs`` 28       ``clknet_leaf_1_fec_clock`` 36              ``clknet_leaf_21_apb_clock`` 50
+lane_7_c00           79.5, 29.7    ``clknet_leaf_315_core_clock_regs`` 3       ``clock_trim_net_1`` 35                     ``clknet_leaf_19_apb_clock`` 22
+lane_7_c01           79.5, 58.0    ``clknet_leaf_86_core_clock_regs`` 19       ``clknet_leaf_56_fec_clock`` 30             ``clknet_leaf_19_apb_clock`` 50
+north_band_c00       11.3, 80.5    ``clknet_leaf_40_core_clock_regs`` 12       ``clknet_leaf_169_fec_clock`` 63            ``clknet_leaf_12_apb_clock`` 71
+north_band_c01       33.0, 80.2    ``clknet_leaf_47_core_clock_regs`` 1        ``clknet_leaf_169_fec_clock`` 41            ``clknet_leaf_14_apb_clock`` 73
+north_band_c02       52.9, 79.7    ``clknet_leaf_49_core_clock_regs`` 15       ``clknet_leaf_169_fec_clock`` 22            ``clknet_leaf_17_apb_clock`` 72
+north_band_c03       72.2, 79.1    ``clknet_leaf_60_core_clock_regs`` 3        ``clknet_leaf_0_fec_clock`` 15              ``clknet_leaf_19_apb_clock`` 72
+north_band_c04       94.4, 80.7    ``clknet_leaf_76_core_clock_regs`` 1        ``clknet_leaf_54_fec_clock`` 4              ``clknet_leaf_19_apb_clock`` 86
+north_band_c05       111.3, 79.4   ``clknet_leaf_130_core_clock_regs`` 1       ``clknet_leaf_48_fec_clock`` 1              ``clknet_leaf_19_apb_clock`` 102
+north_band_c06       134.7, 78.6   ``clknet_leaf_172_core_clock_regs`` 1       ``clknet_leaf_105_fec_clock`` 3             ``clknet_leaf_19_apb_clock`` 124
+north_band_c07       155.6, 80.5   ``clknet_leaf_155_core_clock_regs`` 5       ``clknet_leaf_152_fec_clock`` 1             ``clknet_leaf_19_apb_clock`` 147
+north_band_c08       11.3, 92.9    ``clknet_leaf_42_core_clock_regs`` 21       ``clknet_leaf_169_fec_clock`` 50            ``clknet_leaf_12_apb_clock`` 83
+north_band_c09       31.7, 92.9    ``clknet_leaf_42_core_clock_regs`` 2        ``clknet_leaf_169_fec_clock`` 30            ``clknet_leaf_5_apb_clock`` 87
+north_band_c10       53.8, 94.0    ``clknet_leaf_49_core_clock_regs`` 2        ``clknet_leaf_169_fec_clock`` 7             ``clknet_leaf_17_apb_clock`` 86
+north_band_c11       70.5, 92.1    ``clknet_leaf_50_core_clock_regs`` 1        ``clknet_leaf_1_fec_clock`` 2               ``clknet_leaf_21_apb_clock`` 85
+north_band_c12       94.9, 94.0    ``clknet_leaf_110_core_clock_regs`` 4       ``clknet_leaf_22_fec_clock`` 0              ``clknet_leaf_19_apb_clock`` 100
+north_band_c13       115.1, 91.8   ``clknet_leaf_118_core_clock_regs`` 7       ``clknet_leaf_73_fec_clock`` 1              ``clknet_leaf_19_apb_clock`` 118
+north_band_c14       135.1, 94.0   ``clknet_leaf_146_core_clock_regs`` 6       ``clknet_leaf_96_fec_clock`` 1              ``clknet_leaf_19_apb_clock`` 140
+north_band_c15       156.1, 93.2   ``clknet_leaf_147_core_clock_regs`` 13      ``clknet_leaf_129_fec_clock`` 1             ``clknet_leaf_19_apb_clock`` 160
+south_strip_c00      12.8, 8.4     ``clknet_leaf_2_core_clock_regs`` 3         ``clock_trim_net_1`` 80                     ``clknet_leaf_9_apb_clock`` 1
+south_strip_c01      32.6, 7.0     ``clknet_leaf_383_core_clock_regs`` 1       ``clock_trim_net_1`` 59                     ``clknet_leaf_5_apb_clock`` 1
+south_strip_c02      54.3, 6.5     ``clknet_leaf_357_core_clock_regs`` 2       ``clock_trim_net_1`` 37                     ``clknet_leaf_22_apb_clock`` 1
+south_strip_c03      78.1, 7.6     ``clknet_leaf_350_core_clock_regs`` 1       ``clock_trim_net_1`` 14                     ``clknet_leaf_19_apb_clock`` 1
+===================  ============  ==========================================  ==========================================  ==========================================
+
 Estimates
 =========
 

@@ -2,7 +2,132 @@
 Release history
 ===============
 
-This document keeps the full records of the signed-off releases 1.0 and 1.1, newest first.
+This document keeps the full records of the signed-off releases 2.0, 1.1 and 1.0, newest first. Each section is the
+README's as it stood for that release.
+
+Release 2.0: compact derivative
+===============================
+
+.. image:: ../runs/routed_compact.png
+   :alt: Release 2.0 layout
+
+Release 2.0 is commit ``1d8560c``, signed off: release 1.1's function on an outline 13% smaller. ``make
+compact-signoff`` from a clean clone of that commit gave ``SIGNOFF PASS deframer_compact: 27 passed`` (``signoff``
+1.6d), the own checks passed on its layout, and ``make compact-check-views`` passed on its views
+(``runs/compact_2_0.rst``). The clone started from the build folder of the first full run, a clean clone of commit
+``dfeb7ab`` whose stage inputs up to detailed routing are those of ``1d8560c``, so that only the stages from the fill
+onward ran again. Releases 1.0 (``bc1970d``) and 1.1 (``e144165``) stay signed off. The stage inputs that ``make
+signoff`` and ``make eco-signoff`` hash are unchanged, and neither was run again for release 2.0. ``signoff/pending`` is
+empty. CI (``.ci/run``) passed on a clean clone of commit ``eb3a5dd`` (6 passed, 0 failed, 544 s).
+
+The figures below come from the release run of release 2.0, ``make compact-signoff THREADS=12 SIGNOFF_FLAGS="-j 10
+--record"`` and then ``make compact-check-views THREADS=4`` in a clean clone of commit ``1d8560c``, except where a row
+names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 38 26
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - Outline
+     - the derivative's: 165.456 x 100.440 um, 60% starting utilisation
+     - 16,618.4 um2 (goal at most 16,618.401); core 59.6% full after global placement
+     - ``signoff run``, goals; ``make compact-ci-flow``
+   * - Design and bench checks on the patched copy
+     - pass
+     - design 14/14, bench 18/18
+     - ``signoff run``, design and bench
+   * - Payload delivered at ``fec_data``
+     - at least 34.3 Gsymbol/s
+     - 34.326
+     - ``signoff run``, bench ``+test=workload``
+   * - Coverage
+     - at least 90%
+     - lines 99.7%, branches 99.4%
+     - ``signoff run``, coverage
+   * - Mutants caught
+     - at least 85%, and 70% in control
+     - 93.3%, 95% in control; survivors 10, 11 and 106
+     - ``signoff run``, mutants
+   * - Equivalence with the patched RTL's synthesis
+     - pass
+     - 6 of 6 items
+     - ``signoff run``, equiv
+   * - Detailed-route markers
+     - none
+     - 0 after the twelfth pass (first full run); ``routing`` passed
+     - ``flow/detail_route.tcl``, ``signoff run``
+   * - Setup slack, routed and extracted
+     - at least 0
+     - func: +18.1 ps (SS), +218.6 (TT), +277.1 (FF)
+     - ``signoff run``, slack
+   * - Hold slack, routed and extracted
+     - at least 0
+     - func: +25.3 / +10.9 / +2.1 ps; shift: +2.4 / +2.7 / +0.6 ps (SS / TT / FF)
+     - ``signoff run``, slack
+   * - Insertion delay, ``clk_core`` and ``clk_fec``
+     - at most 350 ps
+     - 239.7 ps, 199.8 ps (SS)
+     - ``scripts/clock_tree.tcl`` on the final SPEF
+   * - Skew, SRAM pins included
+     - at most 80 ps
+     - ``clk_core`` 64.2 / 51.5 / 46.6 ps, ``clk_fec`` 56.7 / 46.6 / 41.6 ps (SS / TT / FF); in shift at most 67.7 ps (SS)
+     - ``scripts/clock_tree.tcl`` on the final SPEF
+   * - Clock-pin slew at TT
+     - at most 60 ps
+     - 19.0 ps
+     - ``signoff run``, clocks
+   * - Hold buffers
+     - at most 8% of cell area
+     - 3.30% (shift 0.74, SRAM pins 0.48, crossings 0.01, functional 2.07)
+     - ``scripts/cell_mix.tcl``
+   * - SLVT cells
+     - at most 25%
+     - 3.0% (1,658 of 55,719 cells)
+     - ``scripts/cell_mix.tcl``
+   * - Static IR drop
+     - at most 3% per rail
+     - 2.04% VDD, 2.27% VSS at 115.6 mW
+     - ``signoff run``, ir
+   * - Sign-off
+     - SIGNOFF PASS
+     - ``SIGNOFF PASS deframer_compact: 27 passed``; ``lock`` N/A in the clone, ``signoff lock`` passed in the working checkout
+     - ``make compact-signoff``, clean clone of ``1d8560c``
+   * - Own checks on the layout
+     - pass
+     - four-state simulation of the RTL and the netlist, cell mix, clock trees in both modes at SS, TT and FF, and the scan flush through all eight chains passed
+     - ``make compact-own-checks`` within ``make compact-signoff``
+   * - Views and ``check-views``
+     - pass
+     - ``check_views`` PASS on the 19 views, both bad cases refused; the pin table has release 1.0's order, edges and layers, with new positions
+     - ``make compact-check-views``
+
+Release 2.0 is the same block, with release 1.1's function, clocks, modes, ports, pin orders and targets, on an outline
+13% smaller: 165.456 x 100.440 um against 178.416 x 107.460 um. Its core is sized for 60% starting utilisation, against
+the release's 52%, and the specification gives that rule and the derivative's floorplan (section Compact derivative).
+The RTL is the released RTL with ECO 1's patch, applied to a copy by ``make eco-source``.
+
+The flow's own files are in ``flow/compact/``: the floorplan with the pins, the power grid, global placement, the slew
+swap on the routed layout, timing read as sign-off reads it, the floorplan check's figures, and the make targets
+``compact-*``. The stages in between are the release's, and the last violations are fixed by ECO 1's repair sequence
+(``eco/repair.tcl``) on the routed layout. The build folder is ``build/compact``, and the sign-off configuration
+``signoff/deframer_compact.toml`` includes the locked limits and adds the goal ``die_area_um2`` at most 16,618.401.
+``runs/compact_placement.rst`` records the placement trials, and ``runs/compact_2_0.rst`` the full runs and the
+comparison with release 1.1.
+
+What was found on the way:
+
+- With the SRAM rows abutting, no free rows are left outside the fences, and 184 cells that no region claimed held
+  global placement at 8.7% overflow until it diverged. Every cell now joins a region.
+- The lane strips at 61% need a target density of 0.74, and the south strip is 58% full, not 50%, so that both keep the
+  placer's margin.
+- The first full run put three crossbar flop inputs over the 320 ps slew limit at SS. The ECO sequence makes no Vt
+  swaps, so a slew stage now swaps their drivers to SLVT before it.
+- The die's area is 16,618.40064 um2, which the goal of 16,618.4 refused by 0.0006 um2. The goal now states the die's
+  area rounded up at the third decimal.
 
 Release 1.1: ECO 1, lock-lost bit
 =================================

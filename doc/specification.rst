@@ -1047,7 +1047,8 @@ Clusters are spread in proportion to each region's logic, and every standard cel
 cluster's middle. One percent of release 2.0's 55,719 cells is 43 clusters of 13. Each region takes its share of the
 design's placed cell area of those, rounded, or more where the 25 um reach needs more. The north band takes 16, not
 15, so that its two rows of clusters are equal, and the FEC strip takes two, because one cluster in its middle would
-leave its ends about 40 um away. Each region is cut into equal cells, across and up, with one cluster at the middle of each.
+leave its ends about 40 um away. Each region is cut into equal cells, across and up, with one cluster at the middle of
+each.
 
 The table is printed by ``scripts/spare_plan.tcl`` from release 2.0's placed database (``build/compact/5_place.odb``
 of the clean-clone run of commit ``dfeb7ab``, whose stages to placement are release 2.0's). "For 25 um" is the

@@ -37,6 +37,11 @@ Back-end trial, length 16 placement   detailed route  -213.0/-190.5   after CTS 
 *Compact placement*, run 4            placed          +84.0 / +3.1    0 / 0          n/a     0         n/a     49,157, 7,239
 *Compact, first full run*             GDS, signoff    +18.1 / +25.4   0 / 0          +0.6    0         0       55,719, 7,936
 *Compact, release 2.0*                GDS, signoff    +18.1 / +25.4   0 / 0          +0.6    0         0       55,719, 7,936
+*Spares*, on release 2.0's placement  legalised        n/a            n/a            n/a     not run   n/a     +572 spares
+*Spares*, first full run              scan (stopped)  not timed       n/a            n/a     not run   n/a     49,157, 7,239
+*Spares*, second full run             last repair     +15.6 / +21.7   0 / 0          -10.9   0         0       @@CELLS2@@
+                                      (stopped)
+*Spares*, release 2.1 candidate       GDS, signoff    +15.6 / +21.7   0 / 0          +1.6    0         0       @@CELLS@@
 ====================================  ==============  ==============  =============  ======  ========  ======  ================
 
 The cell area is that of the synthesised cells on the floorplan, and after the clock tree that of the repaired
@@ -60,3 +65,6 @@ The compact rows are the derivative's placements on its own outline (``runs/comp
 overflow of the placement report's global route, and its full runs (``runs/compact_2_0.rst``), read as the release
 rows are, with the overflow of the global route after repair. The first full run failed sign-off on slew and on the
 die-area goal's rounding; the release run passed.
+The spare rows are release 2.1's runs (``runs/spares_2_1.rst``), read as the compact rows are; their cells leave the
+spares out. The second full run's hold is that of ``shift`` at FF before the last repair, which added five buffers;
+its figures after that repair are the candidate's, whose stages from the fill onward ran again in the same folder.

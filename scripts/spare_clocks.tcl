@@ -71,9 +71,10 @@ if {[dict size $clusters] == 0} {
 
 puts ".. Printed by scripts/spare_clocks.tcl from $::env(RUN)."
 puts ""
-set rule "===================  ============  ================================  ================================  ================================"
+set bar [string repeat = 42]
+set rule "===================  ============  $bar  $bar  $bar"
 puts $rule
-puts [format "%-19s  %-12s  %-32s  %-32s  %-32s" Cluster "Middle, um" "clk_core" "clk_fec" "pclk"]
+puts [format "%-19s  %-12s  %-42s  %-42s  %-42s" Cluster "Middle, um" "clk_core, um" "clk_fec, um" "pclk, um"]
 puts $rule
 foreach cluster [lsort -dictionary [dict keys $clusters]] {
   set boxes [dict get $clusters $cluster]
@@ -95,7 +96,7 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
     }
     lappend cells [format "``%s`` %.0f" [lindex $best 0] [expr {[lindex $best 1] / $dbu}]]
   }
-  puts [format "%-19s  %-12s  %-32s  %-32s  %-32s" [string range $cluster 6 end] \
+  puts [format "%-19s  %-12s  %-42s  %-42s  %-42s" [string range $cluster 6 end] \
     [format "%.1f, %.1f" [expr {$x / $dbu}] [expr {$y / $dbu}]] {*}$cells]
 }
 puts $rule
