@@ -39,9 +39,9 @@ Back-end trial, length 16 placement   detailed route  -213.0/-190.5   after CTS 
 *Compact, release 2.0*                GDS, signoff    +18.1 / +25.4   0 / 0          +0.6    0         0       55,719, 7,936
 *Spares*, on release 2.0's placement  legalised        n/a            n/a            n/a     not run   n/a     +572 spares
 *Spares*, first full run              scan (stopped)  not timed       n/a            n/a     not run   n/a     49,157, 7,239
-*Spares*, second full run             last repair     +15.6 / +21.7   0 / 0          -10.9   0         0       @@CELLS2@@
+*Spares*, second full run             last repair     +15.6 / +21.7   0 / 0          -10.9   0         0       55,931, n/a
                                       (stopped)
-*Spares*, release 2.1 candidate       GDS, signoff    +15.6 / +21.7   0 / 0          +1.6    0         0       @@CELLS@@
+*Spares*, release 2.1 candidate       GDS, signoff    +15.6 / +21.7   0 / 0          +1.6    0         0       55,936, 7,952
 ====================================  ==============  ==============  =============  ======  ========  ======  ================
 
 The cell area is that of the synthesised cells on the floorplan, and after the clock tree that of the repaired

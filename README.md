@@ -7,103 +7,131 @@ per `clk_fec` cycle. It is one flat block in ASAP7 at 1.125 GHz (SS, 0.63 V, 100
 128 x 64 SRAM queues between `clk_core` and `clk_fec`, an APB3 register file on `pclk`, and a scan shift mode on
 `scan_clk`.
 
-![Release 2.0 layout](runs/routed_compact.png)
+![Release 2.1 candidate layout](runs/routed_spares.png)
 
-The picture is the routed layout of release 2.0, the compact derivative (`flow/image_routed.tcl` in its release run,
-scaled to 800 pixels): the north band with the input registers, crossbar, merger and read sides under the two pin
-groups, the eight lane strips and the south strip in the west, and the SRAMs as two abutting rows of mirrored pairs
-around two channels in the east, with ten standard-cell rows below them for the `clk_fec` root.
+The picture is the routed layout of the release 2.1 candidate, the compact derivative with spare cells
+(`flow/compact/image_spares.tcl` on its final database, scaled to 800 pixels): the 44 spare clusters in yellow over
+the wiring, 16 in the north band, two in each lane strip, four in the south strip, three in each SRAM channel and two
+in the rows below the SRAMs.
 
 ## Status
 
-**Release 2.0 is commit `1d8560c`**, signed off: release 1.1's function on an outline 13% smaller. `make
-compact-signoff` from a clean clone of that commit gave `SIGNOFF PASS deframer_compact: 27 passed` (`signoff` 1.6d),
-the own checks passed on its layout, and `make compact-check-views` passed on its views (`runs/compact_2_0.rst`).
-The clone started from the build folder of the first full run, a clean clone of commit `dfeb7ab` whose stage inputs
-up to detailed routing are those of `1d8560c`, so that only the stages from the fill onward ran again. Releases 1.0
-(`bc1970d`) and 1.1 (`e144165`) stay signed off. The stage inputs that `make signoff` and `make eco-signoff` hash
-are unchanged, and neither was run again for release 2.0. `signoff/pending` is empty. CI (`.ci/run`) passed on a
-clean clone of commit `eb3a5dd` (6 passed, 0 failed, 544 s).
+**Release 2.0 (commit `1d8560c`) is the latest release.** Release 2.1, release 2.0 with spare cells, is not released
+yet: its candidate, commit `c4d120a`, gave `SIGNOFF PASS deframer_compact: 27 passed` (`signoff` 1.6d), and its own
+checks, spare check and view checks passed, but the release run that the release needs, a clean clone of the release
+commit built from an empty folder, has not been run. The candidate's build folder is that of the second full run, a
+clean clone of commit `72d018c` built from an empty folder; the candidate changes only the ECO route of the last
+repair, so every stage up to detailed routing kept that run's results, and the stages from the fill onward ran again
+at `c4d120a` (`runs/spares_2_1.rst`). Releases 1.0 (`bc1970d`) and 1.1 (`e144165`) stay signed off, and the stage
+inputs that `make signoff` and `make eco-signoff` hash are unchanged. `signoff/pending` is empty. CI (`.ci/run`)
+passed on clean clones of commits `72d018c` (6 passed, 0 failed, 788 s) and `71eac73` (6 passed, 0 failed, 1,238 s).
 
-The figures below come from the release run of release 2.0, `make compact-signoff THREADS=12 SIGNOFF_FLAGS="-j 10
---record"` and then `make compact-check-views THREADS=4` in a clean clone of commit `1d8560c`, except where a row
-names another run.
+The figures below come from the candidate's run: `make compact-signoff THREADS=12 SIGNOFF_FLAGS="-j 10 --record"`
+and `make compact-check-views THREADS=4` at commit `c4d120a`, in the clean clone of the second full run, except where
+a row names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Outline | the derivative's: 165.456 x 100.440 um, 60% starting utilisation | 16,618.4 um2 (goal at most 16,618.401); core 59.6% full after global placement | `signoff run`, goals; `make compact-ci-flow` |
+| Outline | release 2.0's: 165.456 x 100.440 um, 60% starting utilisation by the design's own cells | 16,618.4 um2 (goal at most 16,618.401); core 59.6% full after global placement without spares, 60.1% with them | `signoff run`, goals; floorplan check in `make compact-ci-flow` |
+| Spare clusters and cells | 44 clusters of 13 cells, 572 cells (specification, section Spare cells) | 44 clusters, 572 cells, 78.9 um2, 2 to 16 a region as planned | `make compact-spares` on the final database; floorplan check on the placed one |
+| Spare reach | every standard cell within 25 um of a cluster's middle | farthest cell 21.5 um from a cluster's middle (placed and final) | the same |
+| Spare ties, outputs, chains, clocks, places | every input on its cluster's tie, every output open, none on a chain or clock net, fixed | all hold on the placed and the final database; none of the 8,904 chain flops is a spare | the same; each rule refused its bad case on the placed and the final database |
 | Design and bench checks on the patched copy | pass | design 14/14, bench 18/18 | `signoff run`, design and bench |
 | Payload delivered at `fec_data` | at least 34.3 Gsymbol/s | 34.326 | `signoff run`, bench `+test=workload` |
 | Coverage | at least 90% | lines 99.7%, branches 99.4% | `signoff run`, coverage |
 | Mutants caught | at least 85%, and 70% in control | 93.3%, 95% in control; survivors 10, 11 and 106 | `signoff run`, mutants |
-| Equivalence with the patched RTL's synthesis | pass | 6 of 6 items | `signoff run`, equiv |
-| Detailed-route markers | none | 0 after the twelfth pass (first full run); `routing` passed | `flow/detail_route.tcl`, `signoff run` |
-| Setup slack, routed and extracted | at least 0 | func: +18.1 ps (SS), +218.6 (TT), +277.1 (FF) | `signoff run`, slack |
-| Hold slack, routed and extracted | at least 0 | func: +25.3 / +10.9 / +2.1 ps; shift: +2.4 / +2.7 / +0.6 ps (SS / TT / FF) | `signoff run`, slack |
-| Insertion delay, `clk_core` and `clk_fec` | at most 350 ps | 239.7 ps, 199.8 ps (SS) | `scripts/clock_tree.tcl` on the final SPEF |
-| Skew, SRAM pins included | at most 80 ps | `clk_core` 64.2 / 51.5 / 46.6 ps, `clk_fec` 56.7 / 46.6 / 41.6 ps (SS / TT / FF); in shift at most 67.7 ps (SS) | `scripts/clock_tree.tcl` on the final SPEF |
-| Clock-pin slew at TT | at most 60 ps | 19.0 ps | `signoff run`, clocks |
-| Hold buffers | at most 8% of cell area | 3.30% (shift 0.74, SRAM pins 0.48, crossings 0.01, functional 2.07) | `scripts/cell_mix.tcl` |
-| SLVT cells | at most 25% | 3.0% (1,658 of 55,719 cells) | `scripts/cell_mix.tcl` |
-| Static IR drop | at most 3% per rail | 2.04% VDD, 2.27% VSS at 115.6 mW | `signoff run`, ir |
-| Sign-off | SIGNOFF PASS | `SIGNOFF PASS deframer_compact: 27 passed`; `lock` N/A in the clone, `signoff lock` passed in the working checkout | `make compact-signoff`, clean clone of `1d8560c` |
-| Own checks on the layout | pass | four-state simulation of the RTL and the netlist, cell mix, clock trees in both modes at SS, TT and FF, and the scan flush through all eight chains passed | `make compact-own-checks` within `make compact-signoff` |
-| Views and `check-views` | pass | `check_views` PASS on the 19 views, both bad cases refused; the pin table has release 1.0's order, edges and layers, with new positions | `make compact-check-views` |
+| Equivalence with the patched RTL's synthesis | pass | 6 of 6 items, with the spares in the final netlist | `signoff run`, equiv |
+| Detailed-route markers | none | 0 after the fourteenth pass (second full run); the last repair's route 0 after its second fresh session; `routing` passed | `flow/detail_route.tcl`, `flow/compact/reroute_again.tcl`, `signoff run` |
+| Setup slack, routed and extracted | at least 0 | func: +15.6 ps (SS), +204.4 (TT), +280.6 (FF) | `flow/compact/timing.tcl`; `signoff run`, slack, which read the same to 0.1 ps |
+| Hold slack, routed and extracted | at least 0 | func: +26.2 / +13.5 / +4.3 ps; shift: +8.7 / +5.5 / +1.6 ps (SS / TT / FF) | the same |
+| Insertion delay, `clk_core` and `clk_fec` | at most 350 ps | 240.0 ps, 203.5 ps (SS) | `scripts/clock_tree.tcl` on the final SPEF |
+| Skew, SRAM pins included | at most 80 ps | `clk_core` 61.2 / 50.6 / 45.5 ps, `clk_fec` 60.7 / 49.6 / 43.9 ps (SS / TT / FF); in shift at most 64.1 ps (SS) | `scripts/clock_tree.tcl` on the final SPEF, `make compact-own-checks` |
+| Clock-pin slew at TT | at most 60 ps | 19.4 ps | `signoff run`, clocks |
+| Hold buffers | at most 8% of the design's cell area | 3.49% of the design's cells (shift 0.74, SRAM pins 0.48, crossings 0.00, functional 2.27); 3.46% with the spares in the area | `scripts/cell_mix.tcl` |
+| SLVT cells | at most 25% | 3.0% (1,690 of 55,936 design cells; the 572 spares are LVT) | `scripts/cell_mix.tcl` |
+| Static IR drop | at most 3% per rail | 2.20% VDD, 2.36% VSS at 115.7 mW | `signoff run`, ir |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS deframer_compact: 27 passed`; `lock` N/A in the clone, `signoff lock` passed in the working checkout | `make compact-signoff` at `c4d120a` |
+| Own checks on the layout | pass | four-state simulation of the RTL and the netlist, cell mix, clock trees in both modes at SS, TT and FF, the scan flush through all eight chains (8,904 flops, 88 spare flops left out), and the spare check with its seven bad cases passed | `make compact-own-checks` within `make compact-signoff` |
+| Views and `check-views` | pass | `check_views` PASS on the 19 views, both bad cases refused; `spares.csv` lists the 572 spares | `make compact-check-views` |
 
 ## Releases
 
 | Release | Commit | What it is | Sign-off | Record |
 |---|---|---|---|---|
-| 2.0 | `1d8560c` | Compact derivative: release 1.1 on a 165.456 x 100.440 um outline | `make compact-signoff`, `SIGNOFF PASS deframer_compact: 27 passed` | [runs/compact_2_0.rst](runs/compact_2_0.rst) |
+| 2.1 | not released; candidate `c4d120a` | Release 2.0 with 44 clusters of spare cells | candidate: `SIGNOFF PASS deframer_compact: 27 passed`; the release run from an empty folder not run | [runs/spares_2_1.rst](runs/spares_2_1.rst) |
+| 2.0 | `1d8560c` | Compact derivative: release 1.1 on a 165.456 x 100.440 um outline; rebuilt by `make compact-*` at its commit | `make compact-signoff`, `SIGNOFF PASS deframer_compact: 27 passed` | [runs/compact_2_0.rst](runs/compact_2_0.rst) |
 | 1.1 | `e144165` | ECO 1, lock-lost bit, on release 1.0's layout | `make eco-signoff`, `SIGNOFF PASS deframer_eco: 28 passed` | [runs/eco_1.rst](runs/eco_1.rst) |
 | 1.0 | `bc1970d` | The block | `make signoff`, `SIGNOFF PASS deframer: 27 passed` | [runs/release_1_0.rst](runs/release_1_0.rst) |
 
-## Release 2.0: compact derivative
+`make compact-*` and `build/compact` now build release 2.1; release 2.0 rebuilds from its commit `1d8560c`.
 
-Release 2.0 is the same block, with release 1.1's function, clocks, modes, ports, pin orders and targets, on an
-outline 13% smaller: 165.456 x 100.440 um against 178.416 x 107.460 um. Its core is sized for 60% starting
-utilisation, against the release's 52%, and the specification gives that rule and the derivative's floorplan
-(section Compact derivative). The RTL is the released RTL with ECO 1's patch, applied to a copy by `make eco-source`.
+## Release 2.1: spare cells
 
-The flow's own files are in `flow/compact/`: the floorplan with the pins, the power grid, global placement, the slew
-swap on the routed layout, timing read as sign-off reads it, the floorplan check's figures, and the make targets
-`compact-*`. The stages in between are the release's, and the last violations are fixed by ECO 1's repair sequence
-(`eco/repair.tcl`) on the routed layout. The build folder is `build/compact`, and the sign-off configuration
-`signoff/deframer_compact.toml` includes the locked limits and adds the goal `die_area_um2` at most 16,618.401.
-`runs/compact_placement.rst` records the placement trials, and `runs/compact_2_0.rst` the full runs and the
-comparison with release 1.1.
+Release 2.1 is release 2.0 with spare cells in its base layers, so that a small functional change can later be made
+in the metal layers alone. The RTL, testbench, clocks, modes, SDC, outline, regions, pins, power grid and targets are
+release 2.0's; the spares come from the physical flow only. The specification (section Spare cells) derives the kit,
+the names and the 44 clusters from release 2.0's placement, and the integration notes (section Release 2.1) say how a
+metal-only change frees a spare and connects it, which clock nets lie near each cluster, and what a spare flop needs
+to join a chain.
 
-What was found on the way:
+- `flow/compact/spares.tcl` makes the clusters at the end of the compact global placement stage, each on fixed legal
+  sites in the emptiest window near its point, in its region's group, every input on the cluster's `TIELOx1`, every
+  output open, gates, ties and tie nets dont_touch, flops free.
+- `flow/compact/scan_chains.tcl` runs the released stitcher with the spare flops left out; the floorplan check's scan
+  rule and the scan flush leave `spare_*` out too, and the cell mix counts spares as a class of their own.
+- `scripts/spare_rules.tcl` holds the spare rules (count, places, reach, ties, open outputs, chains, clocks): the
+  floorplan check runs them on the placed database in CI, and `scripts/check_spares.tcl` on the final database within
+  `make compact-signoff`, which also writes the spare report `build/compact/views/spares.csv` with the views. The
+  seven bad cases `tests/cases/compact_spare_*.tcl` are each refused by their own rule on both databases.
+- The last repair's ECO route runs its fresh sessions over a window that widens with each attempt
+  (`flow/compact/reroute_again.tcl`): on release 2.1's layout the released session's small window stopped inside the
+  router, and a window of 30 gcells routed the net clean.
 
-- With the SRAM rows abutting, no free rows are left outside the fences, and 184 cells that no region claimed held
-  global placement at 8.7% overflow until it diverged. Every cell now joins a region.
-- The lane strips at 61% need a target density of 0.74, and the south strip is 58% full, not 50%, so that both keep
-  the placer's margin.
-- The first full run put three crossbar flop inputs over the 320 ps slew limit at SS. The ECO sequence makes no Vt
-  swaps, so a slew stage now swaps their drivers to SLVT before it.
-- The die's area is 16,618.40064 um2, which the goal of 16,618.4 refused by 0.0006 um2. The goal now states the
-  die's area rounded up at the third decimal.
+What was found on the way (`runs/spares_2_1.rst`):
+
+- The first full run stopped at the scan stage: the compact stitcher held the released line that it changes as a Tcl
+  word with an unbalanced brace.
+- The spares did not move the placement: the lane strips rose 0.6 points to 61.3 to 61.7%, timing at placement stayed
+  at +83.4 and +3.0 ps, and global routing had no overflow.
+- In the second full run the shift repair found -10.9 ps of hold at FF on an SRAM write-data pin and added five hold
+  buffers. Its ECO route stopped on DRT-1231 at an untouched flop, and the released fresh session over that one net,
+  in a window of 19 by 15 gcells, stopped inside the router twice (the second time in the candidate). A window of 65 by
+  53 gcells routed it with no marker.
 
 ## Earlier releases
 
-The full targets tables and notes of releases 1.0 and 1.1 are kept in [Release history](doc/release_history.rst).
-Release 1.1's layout is `runs/routed_eco.png`, and release 1.0's `runs/routed.png`.
+The full targets tables and notes of releases 2.0, 1.1 and 1.0 are kept in [Release history](doc/release_history.rst).
+Release 2.0's layout is `runs/routed_compact.png`, release 1.1's `runs/routed_eco.png`, and release 1.0's
+`runs/routed.png`.
 
 ## Open items
 
-None of these fails a check. [Release history](doc/release_history.rst), sections Release 1.1 and Release 1.0, gives
-the causes of the earlier releases' items.
+[Release history](doc/release_history.rst) gives the causes of the earlier releases' items.
 
+- Release 2.1 is not released: the release run, `make compact-signoff` and then `make compact-views
+  compact-check-views` in a clean clone of the release commit with an empty build folder, has not been run. The
+  candidate's stages up to detailed routing come from the second full run's empty folder at `72d018c`, and its stages
+  from the fill onward ran again at `c4d120a` in that folder.
+- The last repair's ECO route needs a wider window than the released session's on release 2.1's layout. The cause of
+  the router's stop in the small window (`vector<bool>::_M_fill_insert`) and of the DRT-1231 at an untouched flop in
+  the first session was not found; the wider window is a way round it, not a fix.
+- Release 2.1's shift repair added five hold buffers after detailed routing for -10.9 ps at FF on an SRAM write-data
+  pin, which the clock tree and global-route repairs, reading shift hold as the released flow does, did not see.
+- `flow/compact/scan_chains.tcl` runs the released stitcher's text with one line changed, and stops if that line is
+  not found exactly once; that stop has not been seen on a bad input.
 - Release 2.0's release run started from the build folder of the first full run (commit `dfeb7ab`), whose stage
   inputs up to detailed routing are those of `1d8560c`. A build of `1d8560c` from an empty folder has not been run.
 - `flow/compact/floorplan.tcl`, `power_grid.tcl` and `timing.tcl` repeat most of the released `flow/floorplan.tcl`,
   `flow/power_grid.tcl` and `flow/timing.tcl`, and `flow/compact/corner.tcl` the Liberty copy of `eco/repair.tcl`,
   because the released files stay as they are so that `make signoff` and `make eco-signoff` rebuild releases 1.0 and
-  1.1. A later release can make both outlines share one script.
+  1.1; `flow/compact/reroute_again.tcl` repeats the twelve lines of `eco/reroute_again.tcl` around its window. A later
+  release can make both outlines share one script.
 - Release 2.0's shift hold at FF is +0.55 ps, on a path into the register file's acknowledge synchroniser, against
   the release's +1.3 ps. The derivative's clock tree and global-route repairs (`flow/cts_repair.tcl`,
   `flow/shift_repair.tcl`, `flow/route.tcl`) read shift hold as the released flow does; only its final repair and
   reports read it as sign-off does.
+- `scripts/spare_clocks.tcl` and `scripts/spare_plan.tcl` print the tables of the integration notes and the
+  specification; no make target runs them.
 
 - The frozen check's `except` does not list the 269 fill cells taken out under ECO 1's new cells, because the check
   does not count fill under `placement` and fails an `except` entry that matches no change. The ECO's reports
@@ -139,9 +167,9 @@ it to a cache by hand if you like).
 | `make eco-signoff` | ECO 1 on a built release 1.0: `signoff run signoff/deframer_eco.toml` and the own checks on the ECO's layout |
 | `make eco-views eco-check-views` | The hand-off views of the ECO's layout in `build/eco/views`, and their checks |
 | `make compact-place` | The compact derivative through placement, in `build/compact` |
-| `make compact-signoff` | The compact derivative's whole flow to GDS, `signoff run signoff/deframer_compact.toml` and the own checks on its layout |
-| `make compact-views compact-check-views` | The derivative's hand-off views in `build/compact/views`, and their checks |
-| `make compact-ci` | The derivative through global placement with the flow's constraint and supply checks, its floorplan check with its bad cases, and `signoff run --early` (part of `make ci`) |
+| `make compact-signoff` | The compact derivative's whole flow to GDS, `signoff run signoff/deframer_compact.toml`, the own checks on its layout, and the spare check with its bad cases (`make compact-spares compact-test-spares`) |
+| `make compact-views compact-check-views` | The derivative's hand-off views in `build/compact/views` with the spare report `spares.csv`, and their checks |
+| `make compact-ci` | The derivative through global placement with its spares, the flow's constraint and supply checks, its floorplan check with the spare rules and the bad cases, and `signoff run --early` (part of `make ci`) |
 | `make integration-tables` | Prints the clock insertion and port budget tables of `doc/integration.rst` from the views (`RUN` names the run in their captions) |
 
 `ROUTE_ITERATIONS` caps the detailed router's passes (64 by default). The release 1.0 run took 1 h 52 min to the GDS
@@ -149,7 +177,9 @@ at 12 threads (detailed routing 52 minutes), and `signoff run` another 26 minute
 The release 1.1 run (`make eco-signoff` with release 1.0's build in place) took 1 h 41 min at 12 threads, 45 minutes
 of it for the ECO's edit, route and repair, and `make eco-check-views` another 14 minutes.
 The compact derivative's first full run took 6,547 s of stages to the GDS at 12 threads (detailed routing 63
-minutes), and its sign-off run 24 minutes. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and so
+minutes), and its sign-off run 24 minutes. Release 2.1's second full run took 5,943 s from synthesis to the end of
+detailed routing (68 minutes of detailed routing), and the candidate's stages from the fill, with the last repair's
+three ECO route sessions, about 100 minutes. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and so
 does `make compact-signoff` with the same flag for the derivative's rows. The clock trim runs in `flow/route.tcl` on the
 global routes.
 
@@ -167,4 +197,4 @@ global routes.
 | `eco/` | ECO 1: RTL, document and bench patches, the edit, repair and routing scripts, and their make targets |
 | `doc/` | specification, interface, design review, integration notes, release history, generated pin table |
 | `runs/` | run table, run records, layout picture |
-| `tests/cases/` | bad inputs that the own checks must reject |
+| `tests/cases/` | bad inputs that the own checks must reject, the spare rules' among them |
