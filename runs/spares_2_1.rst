@@ -93,7 +93,7 @@ from the changed nets, with one M2 short left. The fresh session (``eco/reroute_
 (``vector<bool>::_M_fill_insert``) at 30% of its first pass, without a marker. The make stopped there.
 
 The run's script then started ``make compact-check-views``, which built the repair stage again from the routed
-database; it was stopped during the shift repair, before its route.
+database; it was stopped during the shift repair's route.
 
 Candidate
 =========
