@@ -269,8 +269,38 @@ compact-test-checks: $(COMPACT)/4_gplace.odb
 	  echo "$$case: refused, $$(grep -m1 "^FAIL .*$$rule" $$log)"; \
 	done
 
+# Each bad copy of the released stitcher must stop the compact stitcher's guard, and the good copy must pass it
+# The guard runs in a folder of its own that holds the copy under the released name. Past the guard, the copy finds
+# no database and stops, which is expected.
+STITCHER_GUARD = scan: spare flops (spare_*) left out of the chains
+.PHONY: compact-test-stitcher
+compact-test-stitcher: | $(COMPACT)/.folders
+	@for case in released tests/cases/stitcher_*.sed; do \
+	  dir=$(COMPACT)/logs/guard_$$(basename $$case .sed); \
+	  rm -rf $$dir; mkdir -p $$dir/flow/compact; \
+	  cp flow/compact/scan_chains.tcl $$dir/flow/compact; \
+	  if [ $$case = released ]; then \
+	    cp flow/scan_chains.tcl $$dir/flow; \
+	  else \
+	    sed -f $$case flow/scan_chains.tcl > $$dir/flow/scan_chains.tcl; \
+	    cmp -s flow/scan_chains.tcl $$dir/flow/scan_chains.tcl && { echo "$$case: changes nothing"; exit 1; }; \
+	  fi; \
+	  ( cd $$dir && timeout 300 $(OPENROAD) -exit -no_init flow/compact/scan_chains.tcl ) > $$dir.log 2>&1; \
+	  if [ $$case = released ]; then \
+	    grep -qF "$(STITCHER_GUARD)" $$dir.log || { echo "$$case: guard did not pass, log in $$dir.log"; exit 1; }; \
+	    echo "$$case: guard passed"; \
+	    continue; \
+	  fi; \
+	  rule=$$(sed -n 's/^# Refused by: //p' $$case); \
+	  [ -n "$$rule" ] || { echo "$$case: names no rule that must refuse it"; exit 1; }; \
+	  if grep -qF "$(STITCHER_GUARD)" $$dir.log || ! grep -q "$$rule" $$dir.log; then \
+	    echo "$$case: not refused by the guard ($$rule), log in $$dir.log"; exit 1; \
+	  fi; \
+	  echo "$$case: refused, $$(grep -m1 -o "scan: .*$$rule" $$dir.log)"; \
+	done
+
 # The derivative's flow checks, early sign-off and floorplan check, for CI
-compact-ci: compact-ci-flow compact-test-checks
+compact-ci: compact-ci-flow compact-test-checks compact-test-stitcher
 	signoff run signoff/deframer_compact.toml -D compact=$(COMPACT) -D eco=$(ECO) --early $(COMPACT)/4_gplace.odb \
 	  --out $(CI_OUT)/ci_compact_early -j 4
 

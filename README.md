@@ -78,7 +78,10 @@ to join a chain.
   sites in the emptiest window near its point, in its region's group, every input on the cluster's `TIELOx1`, every
   output open, gates, ties and tie nets dont_touch, flops free.
 - `flow/compact/scan_chains.tcl` runs the released stitcher with the spare flops left out; the floorplan check's scan
-  rule and the scan flush leave `spare_*` out too, and the cell mix counts spares as a class of their own.
+  rule and the scan flush leave `spare_*` out too, and the cell mix counts spares as a class of their own. The
+  stitcher stops unless the released line that it changes is found exactly once; `make compact-test-stitcher`, in CI,
+  runs it on two bad copies of the released stitcher (`tests/cases/stitcher_*.sed`), which it must refuse, and on the
+  released one, which it must pass.
 - `scripts/spare_rules.tcl` holds the spare rules (count, places, reach, ties, open outputs, chains, clocks): the
   floorplan check runs them on the placed database in CI, and `scripts/check_spares.tcl` on the final database within
   `make compact-signoff`, which also writes the spare report `build/compact/views/spares.csv` with the views. The
@@ -117,8 +120,6 @@ Release 2.0's layout is `runs/routed_compact.png`, release 1.1's `runs/routed_ec
   the first session was not found; the wider window is a way round it, not a fix.
 - Release 2.1's shift repair added five hold buffers after detailed routing for -10.9 ps at FF on an SRAM write-data
   pin, which the clock tree and global-route repairs, reading shift hold as the released flow does, did not see.
-- `flow/compact/scan_chains.tcl` runs the released stitcher's text with one line changed, and stops if that line is
-  not found exactly once; that stop has not been seen on a bad input.
 - Release 2.0's release run started from the build folder of the first full run (commit `dfeb7ab`), whose stage
   inputs up to detailed routing are those of `1d8560c`. A build of `1d8560c` from an empty folder has not been run.
 - `flow/compact/floorplan.tcl`, `power_grid.tcl` and `timing.tcl` repeat most of the released `flow/floorplan.tcl`,
@@ -169,7 +170,7 @@ it to a cache by hand if you like).
 | `make compact-place` | The compact derivative through placement, in `build/compact` |
 | `make compact-signoff` | The compact derivative's whole flow to GDS, `signoff run signoff/deframer_compact.toml`, the own checks on its layout, and the spare check with its bad cases (`make compact-spares compact-test-spares`) |
 | `make compact-views compact-check-views` | The derivative's hand-off views in `build/compact/views` with the spare report `spares.csv`, and their checks |
-| `make compact-ci` | The derivative through global placement with its spares, the flow's constraint and supply checks, its floorplan check with the spare rules and the bad cases, and `signoff run --early` (part of `make ci`) |
+| `make compact-ci` | The derivative through global placement with its spares, the flow's constraint and supply checks, its floorplan check with the spare rules and the bad cases, the stitcher's guard on its bad cases, and `signoff run --early` (part of `make ci`) |
 | `make integration-tables` | Prints the clock insertion and port budget tables of `doc/integration.rst` from the views (`RUN` names the run in their captions) |
 
 `ROUTE_ITERATIONS` caps the detailed router's passes (64 by default). The release 1.0 run took 1 h 52 min to the GDS
