@@ -604,7 +604,7 @@ The nearest ungated leaf net of each clock to each cluster's middle, with the Ma
 the nearest register clock pin on it, in um. The lane strips hold no ``clk_fec`` registers, so their clusters lie far
 from every ``clk_fec`` leaf.
 
-.. Printed by scripts/spare_clocks.tcl from the release 2.1 candidate run, build/compact/6_final.odb (commit c4d120a).
+.. Printed by scripts/spare_clocks.tcl (make compact-spare-clocks) from the release 2.1 candidate run, build/compact/6_final.odb (commit c4d120a).
 
 ===================  ============  ==========================================  ==========================================  ==========================================
 Cluster              Middle, um    clk_core, um                                clk_fec, um                                 pclk, um

@@ -74,7 +74,7 @@ puts ""
 set bar [string repeat = 42]
 set rule "===================  ============  $bar  $bar  $bar"
 puts $rule
-puts [format "%-19s  %-12s  %-42s  %-42s  %-42s" Cluster "Middle, um" "clk_core, um" "clk_fec, um" "pclk, um"]
+puts [string trimright [format "%-19s  %-12s  %-42s  %-42s  %-42s" Cluster "Middle, um" "clk_core, um" "clk_fec, um" "pclk, um"]]
 puts $rule
 foreach cluster [lsort -dictionary [dict keys $clusters]] {
   set boxes [dict get $clusters $cluster]
@@ -96,7 +96,7 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
     }
     lappend cells [format "``%s`` %.0f" [lindex $best 0] [expr {[lindex $best 1] / $dbu}]]
   }
-  puts [format "%-19s  %-12s  %-42s  %-42s  %-42s" [string range $cluster 6 end] \
-    [format "%.1f, %.1f" [expr {$x / $dbu}] [expr {$y / $dbu}]] {*}$cells]
+  puts [string trimright [format "%-19s  %-12s  %-42s  %-42s  %-42s" [string range $cluster 6 end] \
+    [format "%.1f, %.1f" [expr {$x / $dbu}] [expr {$y / $dbu}]] {*}$cells]]
 }
 puts $rule

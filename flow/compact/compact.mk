@@ -240,6 +240,13 @@ $(COMPACT)/views/spares.csv: $(COMPACT)/6_final.done flow/compact/floorplan_rule
 	REPORT=$@ $(SPARE_CHECK) > $(COMPACT)/logs/views_spares.log 2>&1 || { rm -f $@; tail -5 $(COMPACT)/logs/views_spares.log; exit 1; }
 	@grep "^spares:" $(COMPACT)/logs/views_spares.log
 
+# Print the integration notes' table of clock leaf nets near each spare cluster (RUN names the run in its caption)
+.PHONY: compact-spare-clocks
+compact-spare-clocks: $(COMPACT)/6_final.done
+	@DATABASE=$(COMPACT)/6_final.odb RUN="$(RUN)" $(OPENROAD) -exit -no_init -no_splash scripts/spare_clocks.tcl \
+	  > $(COMPACT)/logs/spare_clocks.log 2>&1 || { tail -5 $(COMPACT)/logs/spare_clocks.log; exit 1; }
+	@sed -n '/^\.\. Printed by/,$$p' $(COMPACT)/logs/spare_clocks.log
+
 compact-check-views: compact-views
 	$(COMPACT_MAKE) check-views test-check-views
 

@@ -131,8 +131,8 @@ Release 2.0's layout is `runs/routed_compact.png`, release 1.1's `runs/routed_ec
   the release's +1.3 ps. The derivative's clock tree and global-route repairs (`flow/cts_repair.tcl`,
   `flow/shift_repair.tcl`, `flow/route.tcl`) read shift hold as the released flow does; only its final repair and
   reports read it as sign-off does.
-- `scripts/spare_clocks.tcl` and `scripts/spare_plan.tcl` print the tables of the integration notes and the
-  specification; no make target runs them.
+- `scripts/spare_plan.tcl` prints the specification's spare tables from release 2.0's placed database, which only a
+  build of release 2.0's commit makes, so no make target runs it.
 
 - The frozen check's `except` does not list the 269 fill cells taken out under ECO 1's new cells, because the check
   does not count fill under `placement` and fails an `except` entry that matches no change. The ECO's reports
@@ -171,6 +171,7 @@ it to a cache by hand if you like).
 | `make compact-signoff` | The compact derivative's whole flow to GDS, `signoff run signoff/deframer_compact.toml`, the own checks on its layout, and the spare check with its bad cases (`make compact-spares compact-test-spares`) |
 | `make compact-views compact-check-views` | The derivative's hand-off views in `build/compact/views` with the spare report `spares.csv`, and their checks |
 | `make compact-ci` | The derivative through global placement with its spares, the flow's constraint and supply checks, its floorplan check with the spare rules and the bad cases, the stitcher's guard on its bad cases, and `signoff run --early` (part of `make ci`) |
+| `make compact-spare-clocks` | Prints the integration notes' table of clock leaf nets near each spare cluster from the derivative's final database (`RUN` names the run in its caption) |
 | `make integration-tables` | Prints the clock insertion and port budget tables of `doc/integration.rst` from the views (`RUN` names the run in their captions) |
 
 `ROUTE_ITERATIONS` caps the detailed router's passes (64 by default). The release 1.0 run took 1 h 52 min to the GDS
