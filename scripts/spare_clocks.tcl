@@ -69,7 +69,7 @@ if {[dict size $clusters] == 0} {
   error "spare_clocks: no spare in the database"
 }
 
-puts ".. Printed by scripts/spare_clocks.tcl from $::env(RUN)."
+puts ".. Printed by scripts/spare_clocks.tcl (make compact-spare-clocks) from $::env(RUN)."
 puts ""
 set bar [string repeat = 42]
 set rule "===================  ============  $bar  $bar  $bar"
