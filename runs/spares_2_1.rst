@@ -148,6 +148,32 @@ none of the chain report's 8,904 flops a spare), and refused each of the seven b
 ``make compact-check-views THREADS=4`` built the 19 hand-off views and the spare report (572 rows) in 1,247 s beside
 the sign-off run, and ``check_views`` passed on them, with both bad cases refused.
 
+Shift hold at queue 5's write-data pin
+======================================
+
+The clock tree stage repairs shift hold on placement parasitics, and the global-route stage repairs hold in
+``func`` only, with ``scan_en`` free. To see whether a shift repair on the global routes would have caught the
+-10.9 ps at ``wdata_in[1]`` of queue 5's SRAM, two sessions read that path on the candidate's databases, in a
+scratch folder and with no change to the flow: one routed the candidate's ``6_1_global_route.odb`` globally again,
+as the route stage does, and read shift at SS and FF on the global routes' parasitics; the other read
+``6_3_repair_func.odb`` with its extracted SPEF at FF alone, as the final shift repair reads it.
+
+================================  ====================  ====================
+Path at FF, shift                 global routes         routed, extracted
+================================  ====================  ====================
+launch clock arrival              147.2 ps              138.2 ps
+``write_data[1]_reg/QN`` load     6.5 fF                1.1 fF
+clock to ``QN``                   43.6 ps               29.8 ps
+inverter                          21.6 ps               15.1 ps
+capture clock arrival             154.8 ps              147.4 ps
+hold slack                        +11.0 ps              -10.9 ps
+================================  ====================  ====================
+
+The path is a flop and one inverter beside the SRAM's pin, and it rests on the SRAM's 50 ps hold time. The global
+routes estimated the flop's output net at six times its routed load, which made the data 20 ps slower than it is,
+so a shift repair on the global routes with the clock tree stage's 8 ps margin would have left it. Only the reading
+on the extracted layout shows it, which is the final repair's.
+
 Against release 2.0
 ===================
 

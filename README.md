@@ -119,7 +119,10 @@ Release 2.0's layout is `runs/routed_compact.png`, release 1.1's `runs/routed_ec
   the router's stop in the small window (`vector<bool>::_M_fill_insert`) and of the DRT-1231 at an untouched flop in
   the first session was not found; the wider window is a way round it, not a fix.
 - Release 2.1's shift repair added five hold buffers after detailed routing for -10.9 ps at FF on an SRAM write-data
-  pin, which the clock tree and global-route repairs, reading shift hold as the released flow does, did not see.
+  pin, which the clock tree stage's shift repair did not see and the global-route stage does not repair. A reading of
+  that path on the candidate's global routes gave +11.0 ps, since they put 6.5 fF on the launching flop's output net
+  against 1.1 fF routed (`runs/spares_2_1.rst`), so a shift repair there would not have caught it either. The buffers
+  then need an ECO route, which is where the router stops (the item above).
 - Release 2.0's release run started from the build folder of the first full run (commit `dfeb7ab`), whose stage
   inputs up to detailed routing are those of `1d8560c`. A build of `1d8560c` from an empty folder has not been run.
 - `flow/compact/floorplan.tcl`, `power_grid.tcl` and `timing.tcl` repeat most of the released `flow/floorplan.tcl`,
