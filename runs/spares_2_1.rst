@@ -148,6 +148,44 @@ none of the chain report's 8,904 flops a spare), and refused each of the seven b
 ``make compact-check-views THREADS=4`` built the 19 hand-off views and the spare report (572 rows) in 1,247 s beside
 the sign-off run, and ``check_views`` passed on them, with both bad cases refused.
 
+Release run
+===========
+
+Commit ``285fe16``, whose stage inputs are the candidate's, in a clean clone with an empty build folder:
+``make compact-signoff THREADS=12 SIGNOFF_FLAGS="-j 10 --record"``, then ``make compact-check-views THREADS=4``
+beside the sign-off run once every stage was built. Each stage's log, with run times left out, was compared with the
+candidate's. From synthesis to detailed routing they are equal line for line (the synthesis log differs only in its
+folder name, and its netlist is the same file), and detailed routing took the same 14 passes with the same markers
+(19,658, 6,175, 6,193, 751, 276, 74, 55, 49, 49, 4, 3, 2, 2, 0). The repair stage repeated the candidate's
+too: 21 SLVT swaps, nothing in ``func``, five hold buffers in ``shift`` for -10.9 ps at FF, the ECO route's one
+marker after DRT-1231, the first fresh session's stop inside the router, and the second session's clean route. The
+final DEF and netlist are the candidate's files byte for byte, and its SPEF differs only in its date line, so the
+timing, clock, cell and power figures of the candidate (section Candidate and the table below) are the release's.
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 1426 s
+   PASS  power        6 of 6 items passed, 1672 s
+   PASS  drc          3 of 3 items passed, 1682 s
+   PASS  ir           2 of 2 items passed, 1867 s
+   PASS  slack        36 of 36 items passed, 2203 s
+   PASS  clocks       16 of 16 items passed, 2949 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_payload_gsps=34.326 synth_cells=49149 die_area_um2=16618 core_area_um2=16049 cell_area_um2=8030.4
+   wire_length_um=4.1071e+05 power_mw=115.7 period_ns=0.88889 setup_slack_ns=0.01561 hold_slack_ns=0.001582 ...
+   SIGNOFF PASS deframer_compact: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The sign-off run took 49 minutes, and the 14 figures that it wrote to ``runs/signoff.csv`` equal the candidate's.
+The own checks and the spare check, which ``make compact-signoff`` runs after the sign-off run, had not finished when
+this record was written. ``make compact-check-views`` built the 19 views and the spare report, ``check_views``
+passed, and both bad cases were refused. The layout picture, ``flow/compact/image_spares.tcl`` on the final database, and the
+integration notes' tables, ``make integration-tables`` on the views and ``scripts/spare_clocks.tcl`` on the final
+database, came out as the candidate's.
+
+The machine ran slower than in the earlier runs: detailed routing took 6,646 s against 4,071 s for the same result.
+``make compact-check-views`` took 1,547 s.
+
 Shift hold at queue 5's write-data pin
 ======================================
 

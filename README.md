@@ -17,14 +17,19 @@ in the rows below the SRAMs.
 ## Status
 
 **Release 2.0 (commit `1d8560c`) is the latest release.** Release 2.1, release 2.0 with spare cells, is not released
-yet: its candidate, commit `c4d120a`, gave `SIGNOFF PASS deframer_compact: 27 passed` (`signoff` 1.6d), and its own
-checks, spare check and view checks passed, but the release run that the release needs, a clean clone of the release
-commit built from an empty folder, has not been run. The candidate's build folder is that of the second full run, a
-clean clone of commit `72d018c` built from an empty folder; the candidate changes only the ECO route of the last
-repair, so every stage up to detailed routing kept that run's results, and the stages from the fill onward ran again
-at `c4d120a` (`runs/spares_2_1.rst`). Releases 1.0 (`bc1970d`) and 1.1 (`e144165`) stay signed off, and the stage
-inputs that `make signoff` and `make eco-signoff` hash are unchanged. `signoff/pending` is empty. CI (`.ci/run`)
-passed on clean clones of commits `72d018c` (6 passed, 0 failed, 788 s) and `71eac73` (6 passed, 0 failed, 1,238 s).
+yet. Its candidate, commit `c4d120a`, gave `SIGNOFF PASS deframer_compact: 27 passed` (`signoff` 1.6d), and its own
+checks, spare check and view checks passed. The release run, a clean clone of commit `285fe16` (whose stage inputs
+are the candidate's) built from an empty folder with `make compact-signoff THREADS=12 SIGNOFF_FLAGS="-j 10
+--record"`, has given `SIGNOFF PASS deframer_compact: 27 passed` too, and its view checks passed. Every stage
+repeated the candidate's results, and its final DEF and netlist are the candidate's files byte for byte. Its own
+checks and spare check, which the make runs after the sign-off run, had not finished at this commit, so the release
+is not declared. The candidate's build folder is that of the second full run, a clean clone of commit `72d018c`
+built from an empty folder; the candidate changes only the ECO route of the last repair, so every stage up to
+detailed routing kept that run's results, and the stages from the fill onward ran again at `c4d120a`
+(`runs/spares_2_1.rst`). Releases 1.0 (`bc1970d`) and 1.1 (`e144165`) stay signed off, and the stage inputs that
+`make signoff` and `make eco-signoff` hash are unchanged. `signoff/pending` is empty. CI (`.ci/run`) passed on clean
+clones of commits `72d018c` (6 passed, 0 failed, 788 s), `71eac73` (6 passed, 0 failed, 1,238 s) and `4f99480` (6
+passed, 0 failed, 1,353 s).
 
 The figures below come from the candidate's run: `make compact-signoff THREADS=12 SIGNOFF_FLAGS="-j 10 --record"`
 and `make compact-check-views THREADS=4` at commit `c4d120a`, in the clean clone of the second full run, except where
@@ -111,13 +116,14 @@ Release 2.0's layout is `runs/routed_compact.png`, release 1.1's `runs/routed_ec
 
 [Release history](doc/release_history.rst) gives the causes of the earlier releases' items.
 
-- Release 2.1 is not released: the release run, `make compact-signoff` and then `make compact-views
-  compact-check-views` in a clean clone of the release commit with an empty build folder, has not been run. The
-  candidate's stages up to detailed routing come from the second full run's empty folder at `72d018c`, and its stages
-  from the fill onward ran again at `c4d120a` in that folder.
+- Release 2.1 is not released: its release run, `make compact-signoff` and then `make compact-views
+  compact-check-views` in a clean clone of `285fe16` with an empty build folder, gave
+  `SIGNOFF PASS deframer_compact: 27 passed` and passed its view checks, but its own checks and spare check had not
+  finished at this commit.
 - The last repair's ECO route needs a wider window than the released session's on release 2.1's layout. The cause of
   the router's stop in the small window (`vector<bool>::_M_fill_insert`) and of the DRT-1231 at an untouched flop in
-  the first session was not found; the wider window is a way round it, not a fix.
+  the first session was not found; the wider window is a way round it, not a fix. The sign-off command's notes
+  (closing, section asap7) report the same DRT-1231 on untouched nets after an ECO's detailed route.
 - Release 2.1's shift repair added five hold buffers after detailed routing for -10.9 ps at FF on an SRAM write-data
   pin, which the clock tree stage's shift repair did not see and the global-route stage does not repair. A reading of
   that path on the candidate's global routes gave +11.0 ps, since they put 6.5 fF on the launching flop's output net
