@@ -268,7 +268,7 @@ spares pass through, and the sign-off command's notes, for faults in the flow, t
      - Every spare's name begins with ``spare_``, and those three scripts leave such names out: the compact scan stage
        runs the released stitcher with that one selection changed (``flow/compact/scan_chains.tcl``), and the
        floorplan check and the scan flush skip ``spare_*``. The flush expects the chain flops alone.
-     - the scan stage and the scan flush in the release 2.1 candidate run; the spare rule "chain" in the floorplan
+     - the scan stage and the scan flush in the release 2.1 release run; the spare rule "chain" in the floorplan
        check and in ``scripts/check_spares.tcl`` (which also reads the chain report), refusing
        ``tests/cases/compact_spare_on_chain.tcl``
    * - S2

@@ -502,14 +502,14 @@ The bumps of the compact die are the released rule's 14, at the same coordinates
 Release 2.1
 ===========
 
-Release 2.1 (not released; its candidate is commit ``c4d120a``, record *Release 2.1: spare cells*) is release 2.0 with
+Release 2.1 (commit ``285fe16``, record *Release 2.1: spare cells*) is release 2.0 with
 44 clusters of spare cells in its base layers, so that a small functional change can be made in the metal layers
 alone. Its ports, registers, pins, clocks, constraints and supply are release 2.0's, and the tables of release 2.0
-above hold for it, with the figures below from the candidate's run in their place (``make integration-tables`` on its
+above hold for it, with the figures below from its release run in their place (``make integration-tables`` on its
 views). ``make compact-views`` writes its views to ``build/compact/views``, with the spare report ``spares.csv``
 beside them.
 
-.. list-table:: Clock insertion at the block pins, earliest register / mean / latest register, in ps, release 2.1 candidate run (c4d120a)
+.. list-table:: Clock insertion at the block pins, earliest register / mean / latest register, in ps, release 2.1 release run (285fe16)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -534,7 +534,7 @@ beside them.
      - 115.3 / 152.1 / 179.0
      - 100.3 / 129.9 / 153.8
 
-.. list-table:: Data port budgets as written in the hand-off constraints, in ps, release 2.1 candidate run (c4d120a)
+.. list-table:: Data port budgets as written in the hand-off constraints, in ps, release 2.1 release run (285fe16)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -604,7 +604,7 @@ The nearest ungated leaf net of each clock to each cluster's middle, with the Ma
 the nearest register clock pin on it, in um. The lane strips hold no ``clk_fec`` registers, so their clusters lie far
 from every ``clk_fec`` leaf.
 
-.. Printed by scripts/spare_clocks.tcl (make compact-spare-clocks) from the release 2.1 candidate run, build/compact/6_final.odb (commit c4d120a).
+.. Printed by scripts/spare_clocks.tcl (make compact-spare-clocks) from the release 2.1 release run, build/compact/6_final.odb (commit 285fe16).
 
 ===================  ============  ==========================================  ==========================================  ==========================================
 Cluster              Middle, um    clk_core, um                                clk_fec, um                                 pclk, um

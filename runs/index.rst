@@ -42,7 +42,7 @@ Back-end trial, length 16 placement   detailed route  -213.0/-190.5   after CTS 
 *Spares*, second full run             last repair     +15.6 / +21.7   0 / 0          -10.9   0         0       55,931, n/a
                                       (stopped)
 *Spares*, release 2.1 candidate       GDS, signoff    +15.6 / +21.7   0 / 0          +1.6    0         0       55,936, 7,952
-*Spares*, release run                 GDS, signoff    +15.6 / +21.7   0 / 0          +1.6    0         0       55,936, 7,952
+*Spares*, release 2.1                 GDS, signoff    +15.6 / +21.7   0 / 0          +1.6    0         0       55,936, 7,952
 ====================================  ==============  ==============  =============  ======  ========  ======  ================
 
 The cell area is that of the synthesised cells on the floorplan, and after the clock tree that of the repaired
@@ -69,5 +69,4 @@ die-area goal's rounding; the release run passed.
 The spare rows are release 2.1's runs (``runs/spares_2_1.rst``), read as the compact rows are; their cells leave the
 spares out. The second full run's hold is that of ``shift`` at FF before the last repair, which added five buffers;
 its figures after that repair are the candidate's, whose stages from the fill onward ran again in the same folder.
-The release run is a clean clone of commit ``285fe16`` built from an empty folder; its own checks had not finished
-when the row was written.
+The release 2.1 row is the release run, a clean clone of commit ``285fe16`` built from an empty folder.

@@ -177,14 +177,35 @@ timing, clock, cell and power figures of the candidate (section Candidate and th
    SIGNOFF PASS deframer_compact: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 The sign-off run took 49 minutes, and the 14 figures that it wrote to ``runs/signoff.csv`` equal the candidate's.
-The own checks and the spare check, which ``make compact-signoff`` runs after the sign-off run, had not finished when
-this record was written. ``make compact-check-views`` built the 19 views and the spare report, ``check_views``
-passed, and both bad cases were refused. The layout picture, ``flow/compact/image_spares.tcl`` on the final database, and the
-integration notes' tables, ``make integration-tables`` on the views and ``scripts/spare_clocks.tcl`` on the final
-database, came out as the candidate's.
+The own checks passed on the release run's layout: four-state simulation of the patched RTL and of the final netlist,
+the cell mix, the clock trees in both modes at SS, TT and FF, and the scan flush through all eight chains. The spare
+check passed, and each of its seven bad cases was refused by its own rule. ``make compact-check-views`` built the 19
+views and the spare report, ``check_views`` passed, and both bad cases were refused. The layout picture,
+``flow/compact/image_spares.tcl`` on the final database, and the integration notes' tables,
+``make integration-tables`` on the views and ``scripts/spare_clocks.tcl`` on the final database, came out as the
+candidate's.
+
+The own checks' and the spare check's closing lines in the release run's log:
+
+.. code-block:: text
+
+   xcheck rtl: PASS
+   xcheck netlist: PASS
+   cell_mix: SLVT   1690 cells    3.0% of cells (limit 25%),   3.5% of area  PASS
+   cell_mix: hold buffers   3811 cells    277.8 um2   3.49% of standard-cell area (limit 8%)  PASS
+   cell_mix: PASS
+   clock_tree: PASS
+   scan_flush: chain 7 pclk length 514 not inverted, 1107 bits checked, PASS
+   scan_flush: PASS
+   spares: PASS
+   tests/cases/compact_spare_clocked.tcl: refused, FAIL spare clock: spare_lane_5_c00_sdfh1 takes its clock ...
+   tests/cases/compact_spare_output_used.tcl: refused, FAIL spare output: spare_channel_0_c01_inv0/Y drives ...
+
+The excerpt shortens two lines, shows one of the six ``clock_tree: PASS`` lines (both modes at SS, TT and FF) and
+leaves out five of the seven refusals, each of which names its own rule.
 
 The machine ran slower than in the earlier runs: detailed routing took 6,646 s against 4,071 s for the same result.
-``make compact-check-views`` took 1,547 s.
+``make compact-signoff`` took 22,234 s from synthesis to the spare check, and ``make compact-check-views`` 1,547 s.
 
 Shift hold at queue 5's write-data pin
 ======================================
@@ -215,12 +236,12 @@ on the extracted layout shows it, which is the final repair's.
 Against release 2.0
 ===================
 
-Release 2.0's figures are those of its release run (``runs/compact_2_0.rst``). Utilisation counts the placed cells,
-spares included, over a region's area, from ``scripts/cell_mix.tcl`` on each final database. Power is ``signoff
-run``'s, on the workload at TT, by group.
+Release 2.0's figures are those of its release run (``runs/compact_2_0.rst``), and release 2.1's those of its release
+run, which equal the candidate's. Utilisation counts the placed cells, spares included, over a region's area, from
+``scripts/cell_mix.tcl`` on each final database. Power is ``signoff run``'s, on the workload at TT, by group.
 
 ===================================  ===================================  ===================================
-Figure                               Release 2.0                          Release 2.1 candidate
+Figure                               Release 2.0                          Release 2.1
 ===================================  ===================================  ===================================
 die                                  165.456 x 100.440 um, 16,618.4 um2   the same
 core utilisation, placed             59.6%                                59.6% without spares, 60.1% with
@@ -263,7 +284,4 @@ The spares took 0.6 points in the fullest regions, and every target still holds.
 cells than release 2.0, 215 of them hold buffers, with a clock tree built anew on the new placement. Power rose by
 0.05 mW, leakage by 0.001 mW. The worst VDD drop moved to the read-clock buffer of queue 7's SRAM.
 
-What was not run: the release run of release 2.1, a clean clone of the release commit built from an empty folder;
-the candidate's stages from the fill onward ran in the build folder of the second full run. The project's flows of
-releases 1.0 and 1.1, whose files this change leaves as they were, were not run again.
-
+What was not run: the project's flows of releases 1.0 and 1.1, whose files this change leaves as they were.

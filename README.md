@@ -7,33 +7,25 @@ per `clk_fec` cycle. It is one flat block in ASAP7 at 1.125 GHz (SS, 0.63 V, 100
 128 x 64 SRAM queues between `clk_core` and `clk_fec`, an APB3 register file on `pclk`, and a scan shift mode on
 `scan_clk`.
 
-![Release 2.1 candidate layout](runs/routed_spares.png)
+![Release 2.1 layout](runs/routed_spares.png)
 
-The picture is the routed layout of the release 2.1 candidate, the compact derivative with spare cells
-(`flow/compact/image_spares.tcl` on its final database, scaled to 800 pixels): the 44 spare clusters in yellow over
-the wiring, 16 in the north band, two in each lane strip, four in the south strip, three in each SRAM channel and two
-in the rows below the SRAMs.
+The picture is the routed layout of release 2.1, the compact derivative with spare cells
+(`flow/compact/image_spares.tcl` on the release run's final database, scaled to 800 pixels): the 44 spare clusters in
+yellow over the wiring, 16 in the north band, two in each lane strip, four in the south strip, three in each SRAM
+channel and two in the rows below the SRAMs.
 
 ## Status
 
-**Release 2.0 (commit `1d8560c`) is the latest release.** Release 2.1, release 2.0 with spare cells, is not released
-yet. Its candidate, commit `c4d120a`, gave `SIGNOFF PASS deframer_compact: 27 passed` (`signoff` 1.6d), and its own
-checks, spare check and view checks passed. The release run, a clean clone of commit `285fe16` (whose stage inputs
-are the candidate's) built from an empty folder with `make compact-signoff THREADS=12 SIGNOFF_FLAGS="-j 10
---record"`, has given `SIGNOFF PASS deframer_compact: 27 passed` too, and its view checks passed. Every stage
-repeated the candidate's results, and its final DEF and netlist are the candidate's files byte for byte. Its own
-checks and spare check, which the make runs after the sign-off run, had not finished at this commit, so the release
-is not declared. The candidate's build folder is that of the second full run, a clean clone of commit `72d018c`
-built from an empty folder; the candidate changes only the ECO route of the last repair, so every stage up to
-detailed routing kept that run's results, and the stages from the fill onward ran again at `c4d120a`
-(`runs/spares_2_1.rst`). Releases 1.0 (`bc1970d`) and 1.1 (`e144165`) stay signed off, and the stage inputs that
-`make signoff` and `make eco-signoff` hash are unchanged. `signoff/pending` is empty. CI (`.ci/run`) passed on clean
-clones of commits `72d018c` (6 passed, 0 failed, 788 s), `71eac73` (6 passed, 0 failed, 1,238 s) and `4f99480` (6
-passed, 0 failed, 1,353 s).
+**Release 2.1 (commit `285fe16`) is the latest release.** It is release 2.0 with spare cells. Its release run, a
+clean clone of `285fe16` built from an empty folder, gave `SIGNOFF PASS deframer_compact: 27 passed` (`signoff`
+1.6d) in `make compact-signoff THREADS=12 SIGNOFF_FLAGS="-j 10 --record"`, and its own checks, spare check and view
+checks (`make compact-check-views THREADS=4`) passed. Every stage repeated the candidate's results (commit `c4d120a`,
+`runs/spares_2_1.rst`). The commits after `285fe16` change only documents, test cases and make targets that no stage
+hashes. Releases 2.0 (`1d8560c`), 1.1 (`e144165`) and 1.0 (`bc1970d`) stay signed off, and the stage inputs that
+`make signoff` and `make eco-signoff` hash are unchanged. `signoff/pending` is empty. CI (`.ci/run`) passed on a
+clean clone of commit `4f99480` (6 passed, 0 failed, 1,353 s).
 
-The figures below come from the candidate's run: `make compact-signoff THREADS=12 SIGNOFF_FLAGS="-j 10 --record"`
-and `make compact-check-views THREADS=4` at commit `c4d120a`, in the clean clone of the second full run, except where
-a row names another run.
+The figures below come from the release run at commit `285fe16`, except where a row names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -46,7 +38,7 @@ a row names another run.
 | Coverage | at least 90% | lines 99.7%, branches 99.4% | `signoff run`, coverage |
 | Mutants caught | at least 85%, and 70% in control | 93.3%, 95% in control; survivors 10, 11 and 106 | `signoff run`, mutants |
 | Equivalence with the patched RTL's synthesis | pass | 6 of 6 items, with the spares in the final netlist | `signoff run`, equiv |
-| Detailed-route markers | none | 0 after the fourteenth pass (second full run); the last repair's route 0 after its second fresh session; `routing` passed | `flow/detail_route.tcl`, `flow/compact/reroute_again.tcl`, `signoff run` |
+| Detailed-route markers | none | 0 after the fourteenth pass; the last repair's route 0 after its second fresh session; `routing` passed | `flow/detail_route.tcl`, `flow/compact/reroute_again.tcl`, `signoff run` |
 | Setup slack, routed and extracted | at least 0 | func: +15.6 ps (SS), +204.4 (TT), +280.6 (FF) | `flow/compact/timing.tcl`; `signoff run`, slack, which read the same to 0.1 ps |
 | Hold slack, routed and extracted | at least 0 | func: +26.2 / +13.5 / +4.3 ps; shift: +8.7 / +5.5 / +1.6 ps (SS / TT / FF) | the same |
 | Insertion delay, `clk_core` and `clk_fec` | at most 350 ps | 240.0 ps, 203.5 ps (SS) | `scripts/clock_tree.tcl` on the final SPEF |
@@ -55,7 +47,7 @@ a row names another run.
 | Hold buffers | at most 8% of the design's cell area | 3.49% of the design's cells (shift 0.74, SRAM pins 0.48, crossings 0.00, functional 2.27); 3.46% with the spares in the area | `scripts/cell_mix.tcl` |
 | SLVT cells | at most 25% | 3.0% (1,690 of 55,936 design cells; the 572 spares are LVT) | `scripts/cell_mix.tcl` |
 | Static IR drop | at most 3% per rail | 2.20% VDD, 2.36% VSS at 115.7 mW | `signoff run`, ir |
-| Sign-off | SIGNOFF PASS | `SIGNOFF PASS deframer_compact: 27 passed`; `lock` N/A in the clone, `signoff lock` passed in the working checkout | `make compact-signoff` at `c4d120a` |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS deframer_compact: 27 passed`; `lock` N/A in the clone, `signoff lock` passed in the working checkout | `make compact-signoff` at `285fe16` |
 | Own checks on the layout | pass | four-state simulation of the RTL and the netlist, cell mix, clock trees in both modes at SS, TT and FF, the scan flush through all eight chains (8,904 flops, 88 spare flops left out), and the spare check with its seven bad cases passed | `make compact-own-checks` within `make compact-signoff` |
 | Views and `check-views` | pass | `check_views` PASS on the 19 views, both bad cases refused; `spares.csv` lists the 572 spares | `make compact-check-views` |
 
@@ -63,7 +55,7 @@ a row names another run.
 
 | Release | Commit | What it is | Sign-off | Record |
 |---|---|---|---|---|
-| 2.1 | not released; candidate `c4d120a` | Release 2.0 with 44 clusters of spare cells | candidate: `SIGNOFF PASS deframer_compact: 27 passed`; the release run from an empty folder not run | [runs/spares_2_1.rst](runs/spares_2_1.rst) |
+| 2.1 | `285fe16` | Release 2.0 with 44 clusters of spare cells | `make compact-signoff`, `SIGNOFF PASS deframer_compact: 27 passed` | [runs/spares_2_1.rst](runs/spares_2_1.rst) |
 | 2.0 | `1d8560c` | Compact derivative: release 1.1 on a 165.456 x 100.440 um outline; rebuilt by `make compact-*` at its commit | `make compact-signoff`, `SIGNOFF PASS deframer_compact: 27 passed` | [runs/compact_2_0.rst](runs/compact_2_0.rst) |
 | 1.1 | `e144165` | ECO 1, lock-lost bit, on release 1.0's layout | `make eco-signoff`, `SIGNOFF PASS deframer_eco: 28 passed` | [runs/eco_1.rst](runs/eco_1.rst) |
 | 1.0 | `bc1970d` | The block | `make signoff`, `SIGNOFF PASS deframer: 27 passed` | [runs/release_1_0.rst](runs/release_1_0.rst) |
@@ -105,6 +97,8 @@ What was found on the way (`runs/spares_2_1.rst`):
   buffers. Its ECO route stopped on DRT-1231 at an untouched flop, and the released fresh session over that one net,
   in a window of 19 by 15 gcells, stopped inside the router twice (the second time in the candidate). A window of 65 by
   53 gcells routed it with no marker.
+- The release run from an empty folder repeated the candidate's results stage by stage, the router's two stops
+  included.
 
 ## Earlier releases
 
@@ -116,10 +110,6 @@ Release 2.0's layout is `runs/routed_compact.png`, release 1.1's `runs/routed_ec
 
 [Release history](doc/release_history.rst) gives the causes of the earlier releases' items.
 
-- Release 2.1 is not released: its release run, `make compact-signoff` and then `make compact-views
-  compact-check-views` in a clean clone of `285fe16` with an empty build folder, gave
-  `SIGNOFF PASS deframer_compact: 27 passed` and passed its view checks, but its own checks and spare check had not
-  finished at this commit.
 - The last repair's ECO route needs a wider window than the released session's on release 2.1's layout. The cause of
   the router's stop in the small window (`vector<bool>::_M_fill_insert`) and of the DRT-1231 at an untouched flop in
   the first session was not found; the wider window is a way round it, not a fix. The sign-off command's notes
@@ -190,9 +180,11 @@ of it for the ECO's edit, route and repair, and `make eco-check-views` another 1
 The compact derivative's first full run took 6,547 s of stages to the GDS at 12 threads (detailed routing 63
 minutes), and its sign-off run 24 minutes. Release 2.1's second full run took 5,943 s from synthesis to the end of
 detailed routing (68 minutes of detailed routing), and the candidate's stages from the fill, with the last repair's
-three ECO route sessions, about 100 minutes. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and so
-does `make compact-signoff` with the same flag for the derivative's rows. The clock trim runs in `flow/route.tcl` on the
-global routes.
+three ECO route sessions, about 100 minutes. The release run of release 2.1 took 22,234 s for `make compact-signoff`
+at 12 threads, from synthesis to the spare check, on a machine that took 6,646 s for the same detailed routing, and
+`make compact-check-views` 1,547 s beside its sign-off run. `make signoff SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv`, and so does `make compact-signoff` with the same flag for the derivative's rows. The clock trim
+runs in `flow/route.tcl` on the global routes.
 
 ## Layout of the repository
 
