@@ -22,8 +22,9 @@ clean clone of `285fe16` built from an empty folder, gave `SIGNOFF PASS deframer
 checks (`make compact-check-views THREADS=4`) passed. Every stage repeated the candidate's results (commit `c4d120a`,
 `runs/spares_2_1.rst`). The commits after `285fe16` change only documents, test cases and make targets that no stage
 hashes. Releases 2.0 (`1d8560c`), 1.1 (`e144165`) and 1.0 (`bc1970d`) stay signed off, and the stage inputs that
-`make signoff` and `make eco-signoff` hash are unchanged. `signoff/pending` is empty. CI (`.ci/run`) passed on a
-clean clone of commit `4f99480` (6 passed, 0 failed, 1,353 s).
+`make signoff` and `make eco-signoff` hash are unchanged. `signoff/pending` is empty. CI (`.ci/run`) passed on clean
+clones of commits `4f99480` (6 passed, 0 failed, 1,353 s) and `9d94a3b`, which declared the release (6 passed, 0
+failed, 1,328 s).
 
 The figures below come from the release run at commit `285fe16`, except where a row names another run.
 
