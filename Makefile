@@ -115,28 +115,51 @@ clean:
 
 FORCE:
 
-# Continuous integration: the function checks of the release and of the ECO's patched copy, and the compact
-# derivative's flow and checks, run beside the release flow, then the early sign-off and the own checks
-# The patched copy is made first, since the ECO's and the derivative's makes both read it.
+# Continuous integration of release 2.2: the lock, the function checks of ECO 2's patched copy, and release 2.1's
+# flow through global placement, after which its floorplan checks, stitcher guard and early sign-off run side by side
+# The frozen releases keep only release 1.0's design check, since their sources reach the patched copy and their
+# flows read files that no later change touches.
 CI_OUT := build/signoff
+CI_LOGS := build/ci
+
+# Run one step in the background, keeping its log, and its exit status and run time in seconds
+define ci_step
+( start=$$(date +%s); $(2) > $(CI_LOGS)/$(1).log 2>&1; echo $$? $$(( $$(date +%s) - start )) > $(CI_LOGS)/$(1).status ) &
+endef
+
+# Run the lock with release 1.0's design check, because a run that judges nothing fails, as lock alone does in a
+# clone that has no locked copy beside it
+CI_LOCK := signoff run signoff/deframer.toml --only lock,design --out $(CI_OUT)/ci_lock
+
+# The patched copies are made first, since the ECO's and the derivative's makes both read them. -o keeps each step
+# after global placement from the stages behind its database, so that no two makes run one rule at once.
 ci:
-	@mkdir -p $(CI_OUT) build/ci
-	@$(MAKE) --no-print-directory eco-source
-	@( signoff run signoff/deframer.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function -j 6 \
-	    > build/ci/function.log 2>&1; echo $$? > build/ci/function.status ) & \
-	( $(MAKE) --no-print-directory eco-ci > build/ci/eco.log 2>&1; echo $$? > build/ci/eco.status ) & \
-	( $(MAKE) --no-print-directory compact-ci THREADS=4 > build/ci/compact.log 2>&1; echo $$? > build/ci/compact.status ) & \
-	status=0; \
-	$(MAKE) --no-print-directory ci-flow THREADS=8 > build/ci/flow.log 2>&1; echo $$? > build/ci/flow.status; \
-	$(MAKE) --no-print-directory test-checks THREADS=8 > build/ci/test_checks.log 2>&1; echo $$? > build/ci/test_checks.status; \
-	signoff run signoff/deframer.toml --early $(BUILD)/4_gplace.odb --out $(CI_OUT)/ci_early -j 8 \
-	    > build/ci/early.log 2>&1; echo $$? > build/ci/early.status; \
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_OUT) $(CI_LOGS)
+	@$(MAKE) --no-print-directory eco-source metal-source
+	@$(call ci_step,lock,$(CI_LOCK)) \
+	$(call ci_step,function,$(MAKE) --no-print-directory metal-ci) \
+	$(call ci_step,compact_gplace,$(MAKE) --no-print-directory compact-gplace THREADS=8) \
+	wait $$!; \
+	if [ "$$(cut -d' ' -f1 $(CI_LOGS)/compact_gplace.status)" = 0 ]; then \
+	  $(call ci_step,compact_flow,$(MAKE) --no-print-directory compact-ci-flow THREADS=2 -o $(COMPACT)/4_gplace.odb) \
+	  $(call ci_step,compact_checks,$(MAKE) --no-print-directory -j 4 compact-test-checks compact-test-stitcher \
+	    -o $(COMPACT)/4_gplace.odb) \
+	  $(call ci_step,compact_early,$(MAKE) --no-print-directory compact-ci -o compact-ci-flow -o compact-test-checks \
+	    -o compact-test-stitcher) \
+	else \
+	  for step in compact_flow compact_checks compact_early; do \
+	    echo "not run: the compact derivative's global placement failed" > $(CI_LOGS)/$$step.log; \
+	  done; \
+	fi; \
 	wait; \
 	passed=0; failed=0; \
-	for step in function eco compact flow test_checks early; do \
-	  echo "=== $$step"; tail -25 build/ci/$$step.log; \
-	  if [ "$$(cat build/ci/$$step.status)" = 0 ]; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
-	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	for step in lock function compact_gplace compact_flow compact_checks compact_early; do \
+	  echo "=== $$step"; tail -25 $(CI_LOGS)/$$step.log; \
+	  status=1; seconds=0; \
+	  [ -f $(CI_LOGS)/$$step.status ] && read status seconds < $(CI_LOGS)/$$step.status; \
+	  if [ "$$status" = 0 ]; then passed=$$((passed + 1)); echo "ci: $$step passed, $$seconds s"; \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED, $$seconds s"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -242,3 +265,4 @@ include scripts/checks.mk
 include flow/views.mk
 include eco/eco.mk
 include flow/compact/compact.mk
+include eco/metal.mk
