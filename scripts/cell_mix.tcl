@@ -1,6 +1,6 @@
 # Cell mix and hold buffers
 # Usage: DATABASE=FILE openroad -exit -no_init scripts/cell_mix.tcl, from the project's root. CASE, when set, names a
-# Tcl file that edits the database first.
+# Tcl file that edits the database first. SPARES_USED, when set, names the table of spares that a metal change uses.
 
 set failures {}
 proc fail {message} {
@@ -21,6 +21,19 @@ if {![info exists ::env(DATABASE)] || ![file readable $::env(DATABASE)]} {
   fail "no readable database in DATABASE"
   finish
 }
+
+# Read the table of spares in use
+set in_use [dict create]
+set table_given [expr {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""}]
+if {$table_given} {
+  source scripts/spare_rules.tcl
+  puts "cell_mix: reading the spares in use from $::env(SPARES_USED)"
+  set in_use [spare_table_functions [read_spare_table $::env(SPARES_USED)]]
+  if {[llength $::failures]} {
+    finish
+  }
+}
+
 puts "cell_mix: reading $::env(DATABASE)"
 read_db $::env(DATABASE)
 if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
@@ -42,16 +55,23 @@ proc area {inst} {
 # Sort the instances
 # Taps, fill and decap serve no function and stay out of the cell counts, as in the sign-off figures. Spare cells
 # (instances spare_*) are a class of their own: the cell counts, the SLVT share and the hold buffers' share are the
-# design's cells alone, with the figures including spares printed beside them.
+# design's cells alone, with the figures including spares printed beside them. The spares that a metal change uses
+# are a second class, reported between the two. The limits stay on the design's cells alone, the stricter figure,
+# because every spare is LVT and none is a hold buffer.
 set cells {}
 set macros {}
 set physical {}
 set spares {}
+set used_spares {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   if {[string match spare_* [$inst getName]]} {
     lappend spares $inst
+    if {[dict exists $in_use [$inst getName]]} {
+      lappend used_spares $inst
+      dict unset in_use [$inst getName]
+    }
   } elseif {[$master isBlock]} {
     lappend macros $inst
   } elseif {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL} || [string match DECAP* $name]
@@ -67,6 +87,9 @@ if {[llength $cells] == 0} {
   fail "no standard cells found"
   finish
 }
+foreach name [dict keys $in_use] {
+  fail "the table of spares in use lists $name, which is no spare of the database"
+}
 set cell_area 0.0
 foreach inst $cells {
   set cell_area [expr {$cell_area + [area $inst]}]
@@ -77,8 +100,25 @@ foreach inst $spares {
 }
 puts [format "cell_mix: %d standard cells, %.1f um2; %d macros; %d tap, fill and decap cells" \
   [llength $cells] $cell_area [llength $macros] [llength $physical]]
-puts [format "cell_mix: %d spare cells, %.1f um2, left out of the cell figures; with them %d cells, %.1f um2" \
-  [llength $spares] $spare_area [expr {[llength $cells] + [llength $spares]}] [expr {$cell_area + $spare_area}]]
+set used_area 0.0
+foreach inst $used_spares {
+  set used_area [expr {$used_area + [area $inst]}]
+}
+if {$table_given} {
+  puts [format "cell_mix: %d spare cells in use, %.1f um2; with them %d cells, %.1f um2" [llength $used_spares] \
+    $used_area [expr {[llength $cells] + [llength $used_spares]}] [expr {$cell_area + $used_area}]]
+  set by_master [dict create]
+  foreach inst $used_spares {
+    dict incr by_master [[$inst getMaster] getName]
+  }
+  puts "cell_mix: spare cells in use by cell: [join [lsort -stride 2 -index 0 $by_master] { }]"
+  puts [format "cell_mix: %d spare cells left tied, %.1f um2, left out of the cell figures; with every spare %d\
+    cells, %.1f um2" [expr {[llength $spares] - [llength $used_spares]}] [expr {$spare_area - $used_area}] \
+    [expr {[llength $cells] + [llength $spares]}] [expr {$cell_area + $spare_area}]]
+} else {
+  puts [format "cell_mix: %d spare cells, %.1f um2, left out of the cell figures; with them %d cells, %.1f um2" \
+    [llength $spares] $spare_area [expr {[llength $cells] + [llength $spares]}] [expr {$cell_area + $spare_area}]]
+}
 
 # Count SLVT cells against their share
 set slvt 0
@@ -94,6 +134,11 @@ set verdict [expr {$share <= 25.0 ? "PASS" : "FAIL"}]
 puts [format "cell_mix: SLVT %6d cells  %5.1f%% of cells (limit 25%%), %5.1f%% of area  %s" \
   $slvt $share [expr {100.0 * $slvt_area / $cell_area}] $verdict]
 set spare_slvt [llength [lsearch -all [lmap inst $spares {[$inst getMaster] getName}] *_ASAP7_75t_SL]]
+set used_slvt [llength [lsearch -all [lmap inst $used_spares {[$inst getMaster] getName}] *_ASAP7_75t_SL]]
+if {$table_given} {
+  puts [format "cell_mix: SLVT with spares in use %6d cells  %5.1f%% of cells" [expr {$slvt + $used_slvt}] \
+    [expr {100.0 * ($slvt + $used_slvt) / ([llength $cells] + [llength $used_spares])}]]
+}
 if {[llength $spares]} {
   puts [format "cell_mix: SLVT with spares %6d cells  %5.1f%% of cells" [expr {$slvt + $spare_slvt}] \
     [expr {100.0 * ($slvt + $spare_slvt) / ([llength $cells] + [llength $spares])}]]
@@ -283,6 +328,10 @@ set share [expr {100.0 * $buffer_area / $cell_area}]
 set verdict [expr {$share <= 8.0 ? "PASS" : "FAIL"}]
 puts [format "cell_mix: hold buffers %6d cells %8.1f um2  %5.2f%% of standard-cell area (limit 8%%)  %s" \
   $buffers $buffer_area $share $verdict]
+if {$table_given} {
+  puts [format "cell_mix: hold buffers with spares in use in the area  %5.2f%% of standard-cell area" \
+    [expr {100.0 * $buffer_area / ($cell_area + $used_area)}]]
+}
 if {[llength $spares]} {
   puts [format "cell_mix: hold buffers with spares in the area  %5.2f%% of standard-cell area" \
     [expr {100.0 * $buffer_area / ($cell_area + $spare_area)}]]

@@ -3,6 +3,8 @@
 # as {master count ...}, and the farthest a standard cell may lie from a cluster's middle, in um (Manhattan).
 # A spare is any instance named spare_REGION_cNN_CELL; the cluster is spare_REGION_cNN, and its tie is the TIELO
 # of that cluster. Fill, taps' twins and SRAMs are not standard cells of the design here; taps are.
+# After a metal-only change, a table of the spares in use (spare,cluster,cell,function) frees the spares that it
+# lists from the built state; the cell mix reads the same table.
 
 # The cluster of a spare's instance name, or an empty string
 proc spare_cluster_of {name} {
@@ -20,8 +22,11 @@ proc spare_is_fill {inst} {
 }
 
 # Check every rule and return a dict of figures: clusters, cells, area (um2), farthest (um)
-# chain_names, when not empty, is a dict of every instance on a scan chain.
-proc check_spare_rules {block want_clusters kit max_distance {chain_names {}}} {
+# chain_names, when not empty, is a dict of every instance on a scan chain. in_use, when not empty, is a dict of the
+# spares that a metal change uses: they keep the count, place, distance, chain and clock rules here, and
+# check_used_spares holds them to the rest. A spare in use keeps its place, so it stays in its cluster's middle for
+# the distance rule.
+proc check_spare_rules {block want_clusters kit max_distance {chain_names {}} {in_use {}}} {
   set dbu [$block getDbUnitsPerMicron]
   set clusters [dict create]
   set area 0.0
@@ -87,7 +92,8 @@ proc check_spare_rules {block want_clusters kit max_distance {chain_names {}}} {
       if {[$inst getPlacementStatus] ni {FIRM FIXED}} {
         fail "spare place: [$inst getName] is [$inst getPlacementStatus], not fixed"
       }
-      if {![string match SDF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      if {![string match SDF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]
+          && ![dict exists $in_use [$inst getName]]} {
         fail "spare place: [$inst getName] is not dont_touch"
       }
       if {$region eq "NULL" || $group eq "NULL"} {
@@ -158,10 +164,11 @@ proc check_spare_rules {block want_clusters kit max_distance {chain_names {}}} {
     }
     foreach inst $insts {
       set is_flop [string match SDF* [[$inst getMaster] getName]]
+      set built [expr {![dict exists $in_use [$inst getName]]}]
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         set pin [[$iterm getMTerm] getName]
-        if {[$iterm isInputSignal]} {
+        if {[$iterm isInputSignal] && $built} {
           if {$net eq "NULL" || $tie_net eq "NULL" || $net ne $tie_net} {
             fail "spare tie: [$inst getName]/$pin is on [expr {$net eq "NULL" ? "no net" : [$net getName]}],\
               not on its cluster's tie"
@@ -172,7 +179,7 @@ proc check_spare_rules {block want_clusters kit max_distance {chain_names {}}} {
               fail "spare clock: [$inst getName] takes its clock from [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
             }
           }
-        } elseif {[$iterm isOutputSignal] && $inst ne $tie} {
+        } elseif {[$iterm isOutputSignal] && $inst ne $tie && $built} {
           if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
             fail "spare output: [$inst getName]/$pin drives [$net getName]"
             if {$is_flop} {
@@ -190,4 +197,293 @@ proc check_spare_rules {block want_clusters kit max_distance {chain_names {}}} {
     }
   }
   return [dict create clusters [dict size $clusters] cells $cells area $area farthest [expr {$farthest / $dbu}]]
+}
+
+# Split one CSV line into its fields, with quoted fields as RFC 4180 writes them
+# With a count, the last field takes the rest of the line, so that a function written with commas and no quotes
+# stays whole.
+proc spare_csv_fields {line {count 0}} {
+  set fields {}
+  set field ""
+  set quoted 0
+  for {set index 0} {$index < [string length $line]} {incr index} {
+    set char [string index $line $index]
+    if {$quoted} {
+      if {$char ne "\""} {
+        append field $char
+      } elseif {[string index $line $index+1] eq "\""} {
+        append field "\""
+        incr index
+      } else {
+        set quoted 0
+      }
+    } elseif {$char eq "\""} {
+      set quoted 1
+    } elseif {$char eq "," && ($count == 0 || [llength $fields] < $count - 1)} {
+      lappend fields [string trim $field]
+      set field ""
+    } else {
+      append field $char
+    }
+  }
+  if {$quoted} {
+    error "a quoted field is not closed"
+  }
+  lappend fields [string trim $field]
+  return $fields
+}
+
+# Quote a CSV field where it needs it
+proc spare_csv_field {text} {
+  if {[regexp {[,"\n]} $text]} {
+    return "\"[string map {\" \"\"} $text]\""
+  }
+  return $text
+}
+
+# Read the table of spares in use, a list of {spare cluster cell function line}
+# Blank lines and lines that begin with # are left out, and the first other line must be the header.
+proc read_spare_table {path} {
+  if {![file readable $path]} {
+    fail "spare table: $path is not readable"
+    return {}
+  }
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set rows {}
+  set header {}
+  set number 0
+  foreach line $lines {
+    incr number
+    set line [string trimright $line \r]
+    if {[string trim $line] eq "" || [string match #* $line]} {
+      continue
+    }
+    if {[catch {spare_csv_fields $line 4} fields]} {
+      fail "spare table: line $number of $path: $fields"
+      continue
+    }
+    if {$header eq ""} {
+      set header $fields
+      if {$header ne {spare cluster cell function}} {
+        fail "spare table: $path begins with '$line', not the header spare,cluster,cell,function"
+        return {}
+      }
+      continue
+    }
+    if {[llength $fields] != 4} {
+      fail "spare table: line $number of $path has [llength $fields] fields, 4 wanted"
+      continue
+    }
+    lassign $fields spare cluster cell function
+    if {$function eq ""} {
+      fail "spare table: line $number of $path gives no function for $spare"
+    }
+    lappend rows [list $spare $cluster $cell $function $number]
+  }
+  if {$header eq ""} {
+    fail "spare table: $path holds no header"
+  }
+  return $rows
+}
+
+# The spares that the table lists, as a dict of their functions
+proc spare_table_functions {rows} {
+  set functions [dict create]
+  foreach row $rows {
+    dict set functions [lindex $row 0] [lindex $row 3]
+  }
+  return $functions
+}
+
+# How a spare differs from its built state, or an empty string while every input is on the tie and every output open
+proc spare_change {inst tie_net} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && ($net eq "NULL" || $net ne $tie_net)} {
+      return "$pin is on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+    }
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      return "$pin drives [$net getName]"
+    }
+  }
+  return ""
+}
+
+# The drivers of a net: output pins of cells and input ports
+proc spare_net_drivers {net} {
+  set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend drivers $bterm
+    }
+  }
+  return $drivers
+}
+
+# Hold the spares that the table lists to the rules of a spare in use, and every other spare to its built state
+# rows is the table as read_spare_table gives it. Returns a dict of figures: used, left, ties, by_cluster.
+proc check_used_spares {block rows} {
+  set clusters [dict create]
+  foreach inst [$block getInsts] {
+    set cluster [spare_cluster_of [$inst getName]]
+    if {$cluster ne ""} {
+      dict lappend clusters $cluster $inst
+    }
+  }
+
+  # Ties: each cluster's tie cell still drives its own tie net
+  # The spares' built state is judged against the tie net by name, so that a tie cell moved off its net is
+  # reported once here and does not make every spare of its cluster look used.
+  set tie_nets [dict create]
+  dict for {cluster insts} $clusters {
+    set tie_net [$block findNet ${cluster}_low]
+    set ties [lmap inst $insts {expr {[string match TIELO* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+    if {[llength $ties] != 1} {
+      fail "spare tie: $cluster holds [llength $ties] tie cells, 1 wanted"
+    } elseif {$tie_net eq "NULL" || [[[lindex $ties 0] findITerm L] getNet] ne $tie_net} {
+      set driven [[[lindex $ties 0] findITerm L] getNet]
+      fail "spare tie: [[lindex $ties 0] getName] drives [expr {$driven eq "NULL" ? "no net" : [$driven getName]}],\
+        not ${cluster}_low"
+    }
+    dict set tie_nets $cluster $tie_net
+  }
+
+  # Rows: each names a spare gate or flop of the database, with its cell and cluster, once
+  set in_use [dict create]
+  foreach row $rows {
+    lassign $row name cluster cell function line
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [spare_cluster_of $name] eq ""} {
+      fail "spare table: line $line names $name, which is not a spare of the database"
+      continue
+    }
+    if {[dict exists $in_use $name]} {
+      fail "spare table: line $line lists $name again"
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {$master ne $cell} {
+      fail "spare table: line $line gives $name as $cell, but it is $master"
+    }
+    if {[spare_cluster_of $name] ne $cluster} {
+      fail "spare table: line $line puts $name in $cluster, but it is in [spare_cluster_of $name]"
+    }
+    if {[string match TIELO* $master]} {
+      fail "spare table: line $line lists $name, the tie cell that its cluster keeps"
+      continue
+    }
+    dict set in_use $name [list $inst $function]
+  }
+
+  # Spares in use: changed, every input on a driven net or its tie, and reaching a load of the design
+  dict for {name entry} $in_use {
+    lassign $entry inst function
+    set cluster [spare_cluster_of $name]
+    set tie_net [dict get $tie_nets $cluster]
+    if {[spare_change $inst $tie_net] eq ""} {
+      fail "spare left tied: $name is listed as '$function', but its inputs are all on its tie and its output is open"
+      continue
+    }
+    set is_flop [string match SDF* [[$inst getMaster] getName]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal]} {
+        if {$net eq "NULL"} {
+          fail "spare input: $name/$pin is on no net"
+        } elseif {$net ne $tie_net && [llength [spare_net_drivers $net]] == 0} {
+          fail "spare input: $name/$pin is on [$net getName], which nothing drives"
+        }
+        if {$is_flop && $pin eq "CLK" && $net ne $tie_net} {
+          fail "spare clock: $name, in use, takes its clock from [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+        }
+        if {$is_flop && $pin in {SE SI} && $net ne $tie_net} {
+          fail "spare chain: $name, in use, has $pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+        }
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+        if {[llength [spare_net_drivers $net]] > 1} {
+          fail "spare output: $name/$pin shares [$net getName] with another driver"
+        }
+        foreach load [$net getITerms] {
+          if {[[$load getMTerm] getName] eq "SI" && [string match SDF* [[[$load getInst] getMaster] getName]]} {
+            fail "spare chain: $name drives the scan input of [[$load getInst] getName]"
+          }
+        }
+      }
+    }
+
+    # Follow the outputs through other spares in use to a cell or port of the design
+    set reached 0
+    set seen [dict create $name 1]
+    set queue [list $inst]
+    while {!$reached && [llength $queue]} {
+      set queue [lassign $queue source]
+      foreach output [$source getITerms] {
+        set net [$output getNet]
+        if {![$output isOutputSignal] || $net eq "NULL"} {
+          continue
+        }
+        if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getIoType}] OUTPUT] >= 0} {
+          set reached 1
+        }
+        foreach load [$net getITerms] {
+          set sink [$load getInst]
+          if {![$load isInputSignal] || [dict exists $seen [$sink getName]]} {
+            continue
+          }
+          if {[spare_cluster_of [$sink getName]] eq ""} {
+            set reached 1
+          } elseif {[dict exists $in_use [$sink getName]]} {
+            dict set seen [$sink getName] 1
+            lappend queue $sink
+          }
+        }
+      }
+    }
+    if {!$reached} {
+      fail "spare load: $name drives no cell or port of the design, directly or through other spares in use"
+    }
+  }
+
+  # Other spares: as built
+  set left 0
+  set tie_cells 0
+  set by_cluster [dict create]
+  dict for {cluster insts} $clusters {
+    foreach inst $insts {
+      set name [$inst getName]
+      if {[string match TIELO* [[$inst getMaster] getName]]} {
+        incr tie_cells
+      } elseif {[dict exists $in_use $name]} {
+        dict incr by_cluster $cluster
+      } elseif {[set change [spare_change $inst [dict get $tie_nets $cluster]]] ne ""} {
+        fail "spare not in table: $name is in use ($change), but the table does not list it"
+      } else {
+        incr left
+      }
+    }
+  }
+
+  # Hold reserve: a BUFx4f or both inverters left as built in each cluster in use
+  dict for {cluster count} $by_cluster {
+    set free [dict create]
+    foreach inst [dict get $clusters $cluster] {
+      if {![dict exists $in_use [$inst getName]]
+          && [spare_change $inst [dict get $tie_nets $cluster]] eq ""} {
+        dict incr free [[$inst getMaster] getName]
+      }
+    }
+    if {![dict exists $free BUFx4f_ASAP7_75t_L] && (![dict exists $free INVx1_ASAP7_75t_L]
+        || [dict get $free INVx1_ASAP7_75t_L] < 2)} {
+      puts "spares: note: $cluster keeps neither its BUFx4f nor both inverters free for a hold fix"
+    }
+  }
+
+  puts "spares: [dict size $in_use] spares in use, $left gates and flops left as built, $tie_cells tie cells"
+  set counts [lmap {cluster count} [lsort -stride 2 -index 0 $by_cluster] {list [string range $cluster 6 end] $count}]
+  puts "spares: in use by cluster: [expr {[llength $counts] ? [join $counts {, }] : "none"}]"
+  return [dict create used [dict size $in_use] left $left ties $tie_cells by_cluster $by_cluster]
 }

@@ -263,18 +263,22 @@ compact-check-floorplan: $(COMPACT)/4_gplace.odb
 	  scripts/check_floorplan.tcl
 
 # Each bad compact floorplan must be refused by its rule
-compact-test-checks: $(COMPACT)/4_gplace.odb
-	@for case in tests/cases/compact_*.tcl; do \
-	  log=$(COMPACT)/logs/$$(basename $$case .tcl).log; \
-	  rule=$$(sed -n 's/^# Refused by: //p' $$case); \
-	  [ -n "$$rule" ] || { echo "$$case: names no rule that must refuse it"; exit 1; }; \
-	  if DATABASE=$(COMPACT)/4_gplace.odb LEGALISE=1 RULES=$(COMPACT_RULES) CASE=$$case $(OPENROAD) -exit -no_init \
-	      scripts/check_floorplan.tcl > $$log 2>&1; then \
-	    echo "$$case: accepted, but should be refused"; exit 1; \
-	  fi; \
-	  grep -q "^FAIL .*$$rule" $$log || { echo "$$case: refused, but not by its rule ($$rule), log in $$log"; exit 1; }; \
-	  echo "$$case: refused, $$(grep -m1 "^FAIL .*$$rule" $$log)"; \
-	done
+# Each case is a target of its own, so that make -j runs them side by side.
+COMPACT_CASES := $(patsubst tests/cases/%.tcl,%,$(wildcard tests/cases/compact_*.tcl))
+compact-test-checks: $(addprefix compact-case-,$(COMPACT_CASES))
+
+.PHONY: $(addprefix compact-case-,$(COMPACT_CASES))
+$(addprefix compact-case-,$(COMPACT_CASES)): compact-case-%: $(COMPACT)/4_gplace.odb
+	@case=tests/cases/$*.tcl; \
+	log=$(COMPACT)/logs/$*.log; \
+	rule=$$(sed -n 's/^# Refused by: //p' $$case); \
+	[ -n "$$rule" ] || { echo "$$case: names no rule that must refuse it"; exit 1; }; \
+	if DATABASE=$(COMPACT)/4_gplace.odb LEGALISE=1 RULES=$(COMPACT_RULES) CASE=$$case $(OPENROAD) -exit -no_init \
+	    scripts/check_floorplan.tcl > $$log 2>&1; then \
+	  echo "$$case: accepted, but should be refused"; exit 1; \
+	fi; \
+	grep -q "^FAIL .*$$rule" $$log || { echo "$$case: refused, but not by its rule ($$rule), log in $$log"; exit 1; }; \
+	echo "$$case: refused, $$(grep -m1 "^FAIL .*$$rule" $$log)"
 
 # Each bad copy of the released stitcher must stop the compact stitcher's guard, and the good copy must pass it
 # The guard runs in a folder of its own that holds the copy under the released name. Past the guard, the copy finds
