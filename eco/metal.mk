@@ -17,7 +17,7 @@ INPUTS_METAL_SYNTH := $(INPUTS_METAL_SOURCE) flow/synth.tcl
 INPUTS_METAL_EDIT := $(SETUP) eco/metal_edit.tcl eco/spares_used.csv
 INPUTS_METAL_ROUTE := $(SETUP) eco/metal_route.tcl eco/metal_splice.tcl flow/extract.tcl
 INPUTS_METAL_FINAL := $(SETUP) flow/compact/corner.tcl flow/compact/timing.tcl flow/image_routed.tcl \
-  scripts/clock_tree.tcl eco/metal_paths.tcl $(COMPACT_SDC)
+  scripts/clock_tree.tcl eco/metal_paths.tcl eco/metal_image.tcl $(COMPACT_SDC)
 INPUTS_METAL_GDS := flow/gds.py
 
 .PHONY: metal-source metal-synth metal-edit metal metal-final metal-gds metal-ci
@@ -107,6 +107,8 @@ $(METAL)/reports/routed.png: $(METAL)/metal-final.stamp $(METAL)/6_final.done
 	done
 	$(MAKE) --no-print-directory metal-paths
 	$(call metal_stage,6_image,BUILD=$(METAL) $(OPENROAD) -no_splash -gui flow/image_routed.tcl)
+	$(call metal_stage,6_image_eco,DATABASE=$(METAL)/6_final.odb NETS=$(METAL)/reports/changed_nets.txt \
+	  OUTPUT=$(METAL)/reports/metal_eco.png $(OPENROAD) -no_splash -gui eco/metal_image.tcl)
 
 # Slack of the changed paths on release 2.1's layout and on the ECO's, both modes at SS, TT and FF
 .PHONY: metal-paths

@@ -98,6 +98,44 @@ proc middle {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Does a net have wires above M4
+# Every net whose pins change is routed again on M4 and below, so the edit changes no pin of a net that has wires
+# on M5 or higher: those wires would change masks from M5 up.
+proc above_m4 {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set item [$path_shape cget -shape]
+      if {[$item isVia]} {
+        set via [$item getTechVia]
+        if {$via eq "NULL"} {
+          set via [$item getVia]
+        }
+        set layer [[$via getTopLayer] getName]
+      } else {
+        set layer [[$item getTechLayer] getName]
+      }
+      if {$layer ni {M1 M2 M3 M4}} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc expect_low {net} {
+  if {[above_m4 $net]} {
+    fail "[$net getName] has wires above M4, so the edit may not change its pins"
+  }
+}
+
 # Return a net and the nets that buffers repeat it on
 proc buffer_tree {net} {
   set nets [list $net]
@@ -110,11 +148,14 @@ proc buffer_tree {net} {
   return $nets
 }
 
-# Pick the net with a pin nearest to a cell
+# Pick the net with a pin nearest to a cell, among those with no wires above M4
 proc nearest_net {inst nets} {
   lassign [middle $inst] x y
   set best ""
   foreach net $nets {
+    if {[above_m4 $net]} {
+      continue
+    }
     foreach iterm [$net getITerms] {
       lassign [middle [$iterm getInst]] pin_x pin_y
       set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
@@ -123,6 +164,9 @@ proc nearest_net {inst nets} {
         set best_distance $distance
       }
     }
+  }
+  if {$best eq ""} {
+    fail "every net of [[lindex $nets 0] getName] has wires above M4"
   }
   return $best
 }
@@ -194,26 +238,52 @@ for {set lane 0} {$lane < 8} {incr lane} {
   expect_master [driver_of $decode] NAND2x*
   puts "edit: lane $lane, loss [$nor getName], locked decode [$decode getName] on $decode_pin"
 
+  set compare_pin [expr {$decode_pin eq "A" ? "B" : "A"}]
+  set compare [net_of $nor $compare_pin]
   set cluster [nearest_cluster $nor [list spare_lane_${lane}_c00 spare_lane_${lane}_c01]]
-  set inverter [take_spare $cluster {inv0 inv1} INVx1* "lane $lane locked from the state decode"]
-  set nand [take_spare $cluster {nand0 nand1} NAND2x1* "lane $lane locked and running (inverted) into the loss term"]
-  set running [nearest_net $nand [buffer_tree [find_net "u_lanes/lane_running\\\[$lane\\\]"]]]
-  puts "edit: lane $lane, running enable from [$running getName]"
-  set locked [new_net "eco2_lane${lane}_locked"]
-  set gated [new_net "eco2_lane${lane}_locked_running_n"]
-  move_pin [pin $inverter A] $decode
-  move_pin [$inverter findITerm Y] $locked
-  move_pin [pin $nand A] $locked
-  move_pin [pin $nand B] $running
-  move_pin [$nand findITerm Y] $gated
-  move_pin [pin $nor $decode_pin] $gated
+
+  if {![above_m4 $decode]} {
+    # Move the NOR2's decode input to NAND2(locked, lane_running)
+    set locked [new_net "eco2_lane${lane}_locked"]
+    set gated [new_net "eco2_lane${lane}_locked_running_n"]
+    set inverter [take_spare $cluster {inv0 inv1} INVx1* "lane $lane locked from the state decode"]
+    set nand [take_spare $cluster {nand0 nand1} NAND2x1* "lane $lane locked and running (inverted) into the loss term"]
+    set running [nearest_net $nand [buffer_tree [find_net "u_lanes/lane_running\\\[$lane\\\]"]]]
+    puts "edit: lane $lane, running enable from [$running getName]"
+    move_pin [pin $inverter A] $decode
+    move_pin [$inverter findITerm Y] $locked
+    move_pin [pin $nand A] $locked
+    move_pin [pin $nand B] $running
+    move_pin [$nand findITerm Y] $gated
+    move_pin [pin $nor $decode_pin] $gated
+  } else {
+    # The decode and the loss net both have wires above M4 in one lane, so neither may change its pins. The NOR2's
+    # other input then takes the run enable: NOR2(not locked, not running or stay) is locked and running and not
+    # stay, as wanted, from an inverter on the compare's stay term and a NAND2 with the nearest copy of lane_running.
+    # That puts two gates behind the compare, whose slack at SS the record gives before and after.
+    expect_low $compare
+    puts "edit: lane $lane, [$decode getName] has wires above M4, the run enable joins the compare input"
+    set inverter [take_spare $cluster {inv0 inv1} INVx1* "lane $lane stay term of the compare (inverted)"]
+    set nand [take_spare $cluster {nand0 nand1} NAND2x1* "lane $lane not running or stay into the loss term"]
+    set running [nearest_net $nand [buffer_tree [find_net "u_lanes/lane_running\\\[$lane\\\]"]]]
+    puts "edit: lane $lane, running enable from [$running getName]"
+    set stay_n [new_net "eco2_lane${lane}_stay_n"]
+    set stopped_or_stay [new_net "eco2_lane${lane}_stopped_or_stay"]
+    move_pin [pin $inverter A] $compare
+    move_pin [$inverter findITerm Y] $stay_n
+    move_pin [pin $nand A] $running
+    move_pin [pin $nand B] $stay_n
+    move_pin [$nand findITerm Y] $stopped_or_stay
+    move_pin [pin $nor $compare_pin] $stopped_or_stay
+  }
 }
 
 # Identifier 0x44465202
 # Bit 0 of the read data takes the identifier's 1 through an OA222 of prdata[0]'s local terms, whose first pair
-# (A1, A2) is the address decode of ID. A spare inverter with its input on the tie drives A1 to 1, which removes the
-# term. Bit 1 gains the same decode: its status term becomes status or (not A1 and not A2), from a spare inverter and
-# OAI22 in front of the OA31 that gathers bit 1's local terms.
+# (A1, A2) is the address decode of ID. A spare inverter with its input on the tie drives one pin of that pair to 1,
+# which removes the term. Bit 1 gains the same decode: its status term becomes status or (not A1 and not A2), from a
+# spare inverter and OAI22 in front of the OA31 that gathers bit 1's local terms. Where a decode net has wires above
+# M4, the OAI22 takes the input of the buffer that drives it, the same signal.
 set read0 [find_inst "u_registers/prdata\\\[0\\\]_reg"]
 set read1 [find_inst "u_registers/prdata\\\[1\\\]_reg"]
 set enable0 [net_of [find_inst "u_registers/lane_enable\\\[0\\\]_reg"] QN]
@@ -258,7 +328,22 @@ set cluster [nearest_cluster $local0 $clusters]
 set one [take_spare $cluster {inv0 inv1} INVx1* "constant 1 that removes the identifier term of read data bit 0"]
 set high [new_net eco2_id_bit0_high]
 move_pin [$one findITerm Y] $high
-move_pin [pin $local0 A1] $high
+set constant_pin [expr {[above_m4 $id_upper] ? "A2" : "A1"}]
+expect_low [net_of $local0 $constant_pin]
+move_pin [pin $local0 $constant_pin] $high
+
+# Take a buffer's input where the decode net itself has wires above M4
+proc low_copy {net} {
+  if {![above_m4 $net]} {
+    return $net
+  }
+  set buffer [driver_of $net]
+  expect_master $buffer BUFx*
+  set input [net_of $buffer A]
+  expect_low $input
+  puts "edit: [$net getName] has wires above M4, its buffer's input [$input getName] serves instead"
+  return $input
+}
 
 set cluster [nearest_cluster $local1 $clusters]
 set inverter [take_spare $cluster {inv0 inv1} INVx1* "inverted status term of read data bit 1"]
@@ -267,11 +352,17 @@ set status_n [new_net eco2_id_bit1_status_n]
 set merged [new_net eco2_id_bit1_local]
 move_pin [pin $inverter A] $status1
 move_pin [$inverter findITerm Y] $status_n
-move_pin [pin $oai A1] $id_upper
-move_pin [pin $oai A2] $id_word
+expect_low $status1
+move_pin [pin $oai A1] [low_copy $id_upper]
+move_pin [pin $oai A2] [low_copy $id_word]
 move_pin [pin $oai B1] $status_n
 move_pin [$oai findITerm Y] $merged
 move_pin [pin $local1 A1] $merged
+
+# Hold every changed net to M4 and below once more, the tie nets included
+foreach name [dict keys $changed] {
+  expect_low [find_net $name]
+}
 
 # Keep the clusters' other spares: dont_touch back on every tie net
 foreach net [$block getNets] {

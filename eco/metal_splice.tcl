@@ -71,8 +71,11 @@ proc copy_wire {source target} {
         dict set junctions [$decoder getJunctionId] [$encoder addTechVia $via]
       }
       8 {
-        lassign [$decoder getRect] left bottom right top
-        $encoder addRect $left $bottom $right $top
+        # A patch's four offsets are the entry that the decoder stands on and the three after it, since the Tcl
+        # interface of getRect returns none of them
+        set entry [$decoder getJunctionId]
+        set offsets [lmap step {0 1 2 3} {[$source getWire] getData [expr {$entry + $step}]}]
+        $encoder addRect {*}$offsets
       }
       9 {
         set iterm [$decoder getITerm]
@@ -120,12 +123,11 @@ foreach name $names {
     continue
   }
   set layers [copy_wire $source $target]
-  set length [[$source getWire] getLength]
-  if {[[$target getWire] getLength] != $length} {
-    fail "$name copied with a length of [[$target getWire] getLength], not $length"
+  set entries [[$source getWire] count]
+  if {[[$target getWire] count] != $entries} {
+    fail "$name copied with [[$target getWire] count] wire entries, not $entries"
   }
-  puts [format "splice: %s, %.2f um on %s" $name [expr {$length / double([$block getDbUnitsPerMicron])}] \
-    [join [lsort $layers] { }]]
+  puts "splice: $name, $entries wire entries on [join [lsort $layers] { }]"
   incr copied
 }
 puts "splice: $copied nets copied from the scratch session"
