@@ -4,6 +4,8 @@
 # changed ones becomes special here, its wires turned into special shapes that the router only avoids. The session
 # starts from the DEF, since the same conversion on the database stopped the router. The changed nets route on M2 to
 # M4, which keeps every layer from M5 up and the vias from V4 up as they are. The fill stays in place.
+# The first pass routes every net whose pins changed on the edited DEF. A later pass (FIX set to the check's file root)
+# routes only the changed nets that the rule check named, on the spliced DEF, with a keep-out on each marker.
 source flow/setup.tcl
 set out $::env(METAL)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -11,14 +13,15 @@ foreach lef $cell_lefs {
   read_lef $lef
 }
 read_lef $platform/lef/fakeregfile_128x64.lef
-read_def $out/6_1_edit.def
+set fix [expr {[info exists ::env(FIX)] ? $::env(FIX) : ""}]
+read_def [expr {$fix eq "" ? "$out/6_1_edit.def" : "$out/6_final.def"}]
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
-# Read the nets whose pins changed
+# Read the nets to route
 set changed {}
-set file [open $out/reports/changed_nets.txt]
+set file [open [expr {$fix eq "" ? "$out/reports/changed_nets.txt" : "$fix.nets"}]]
 foreach line [split [string trim [read $file]] \n] {
   dict set changed [string range $line 0 [string first " " $line]-1] 1
 }
@@ -29,7 +32,21 @@ foreach name [dict keys $changed] {
     exit 1
   }
 }
-puts "route: [dict size $changed] nets whose pins changed"
+puts "route: [dict size $changed] nets to route"
+
+# Keep the nets away from each marker of the last check, on its layer, 5 nm beyond the marker
+if {$fix ne ""} {
+  set file [open $fix.boxes]
+  set keepouts 0
+  foreach line [split [string trim [read $file]] \n] {
+    lassign $line layer left bottom right top
+    odb::dbObstruction_create $block [$tech findLayer $layer] [expr {$left - 20}] [expr {$bottom - 20}] \
+      [expr {$right + 20}] [expr {$top + 20}]
+    incr keepouts
+  }
+  close $file
+  puts "route: $keepouts keep-outs over the last check's markers"
+}
 
 # Hold every other net: its wires become special shapes
 set start [clock seconds]
@@ -86,7 +103,7 @@ if {[file exists $reports/route_drc.rpt]} {
 }
 puts "route: $markers DRC markers left by the router"
 
-# Keep the session's result, then hold every changed net with two or more pins to having wires
+# Keep the session's result, then hold every routed net with two or more pins to having wires
 # The splice holds their layers to M4 and below as it copies them.
 write_db $out/6_2_scratch.odb
 puts "route: wrote $out/6_2_scratch.odb"

@@ -1,9 +1,11 @@
 # Metal-only ECO 2: splice the scratch session's wiring into the edited database
 
-# Only the changed nets take new wires; every other net keeps the wires of release 2.1 as they are in the database.
+# Only the nets that the scratch session routed take new wires; every other net keeps its wires as they are in the
+# database. The first pass splices into the edited database, a later one (FIX set) into the spliced one.
 source flow/setup.tcl
 set out $::env(METAL)
-read_db $out/6_1_edit.odb
+set fix [expr {[info exists ::env(FIX)] ? $::env(FIX) : ""}]
+read_db [expr {$fix eq "" ? "$out/6_1_edit.odb" : "$out/6_final.odb"}]
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
@@ -105,8 +107,8 @@ proc copy_wire {source target} {
   return [dict keys $layers]
 }
 
-# Copy the changed nets
-set file [open $out/reports/changed_nets.txt]
+# Copy the routed nets
+set file [open [expr {$fix eq "" ? "$out/reports/changed_nets.txt" : "$fix.nets"}]]
 set names [lmap line [split [string trim [read $file]] \n] {string range $line 0 [string first " " $line]-1}]
 close $file
 set copied 0
