@@ -14,8 +14,8 @@ METAL_PATCHES := eco/loss_by_misses.patch eco/loss_by_misses_bench.patch
 # Inputs of each stage, whose content decides whether it runs again
 INPUTS_METAL_SOURCE := $(ECO_PATCHES) $(METAL_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv sim/*.sv doc/*.rst) design.json
 INPUTS_METAL_SYNTH := $(INPUTS_METAL_SOURCE) flow/synth.tcl
-INPUTS_METAL_EDIT := $(SETUP) eco/metal_edit.tcl eco/spares_used.csv
-INPUTS_METAL_ROUTE := $(SETUP) eco/metal_route.tcl eco/metal_splice.tcl eco/metal_check.tcl flow/extract.tcl
+INPUTS_METAL_EDIT := $(SETUP) eco/metal_edit.tcl eco/metal_wires.tcl eco/spares_used.csv
+INPUTS_METAL_ROUTE := $(SETUP) eco/metal_route.tcl eco/metal_splice.tcl eco/metal_check.tcl eco/metal_wires.tcl flow/extract.tcl
 INPUTS_METAL_FINAL := $(SETUP) flow/compact/corner.tcl flow/compact/timing.tcl flow/image_routed.tcl \
   scripts/clock_tree.tcl eco/metal_paths.tcl eco/metal_image.tcl $(COMPACT_SDC)
 INPUTS_METAL_GDS := flow/gds.py
@@ -69,17 +69,17 @@ $(METAL)/6_1_edit.odb: $(METAL)/metal-edit.stamp $(COMPACT)/6_final.done
 	  { diff eco/spares_used.csv $(METAL)/reports/spares_used.csv; echo "metal: the edit used other spares than eco/spares_used.csv"; exit 1; }
 
 # Route the changed nets in a scratch session from the DEF and splice their wires into the edited database, then
-# check the rules around them and route again, with keep-outs, the nets that a marker names, at most three times
+# check the rules around them and route again, with keep-outs, the nets that the markers name, at most five times
 $(METAL)/6_final.done: $(METAL)/metal-route.stamp $(METAL)/6_1_edit.odb
-	rm -f $@ $(METAL)/reports/metal_check_*.nets
+	rm -f $@ $(METAL)/reports/metal_check_*.nets $(METAL)/reports/metal_check_*.boxes
 	$(call metal_stage,6_2_route,METAL=$(METAL) BUILD=$(METAL) $(OPENROAD) -exit -no_init eco/metal_route.tcl)
 	@grep "^route: " $(METAL)/logs/6_2_route.log
 	$(call metal_stage,6_3_splice,METAL=$(METAL) BUILD=$(METAL) $(OPENROAD) -exit -no_init eco/metal_splice.tcl)
 	@grep "^splice: .* copied" $(METAL)/logs/6_3_splice.log
-	@for pass in 1 2 3 4; do \
+	@for pass in 1 2 3 4 5 6; do \
 	  $(MAKE) --no-print-directory metal-check-session METAL_PASS=metal_check_$$pass || exit 1; \
 	  [ -s $(METAL)/reports/metal_check_$$pass.nets ] || exit 0; \
-	  [ $$pass -lt 4 ] || { echo "metal: markers left on changed nets after three routes again"; exit 1; }; \
+	  [ $$pass -lt 6 ] || { echo "metal: markers left on changed nets after five routes again"; exit 1; }; \
 	  $(MAKE) --no-print-directory metal-fix-session METAL_PASS=metal_check_$$pass || exit 1; \
 	done
 	$(call metal_stage,6_extract_final,STAGE=6_final BUILD=$(METAL) $(OPENROAD) -exit -no_init flow/extract.tcl)

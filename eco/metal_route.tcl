@@ -5,7 +5,8 @@
 # starts from the DEF, since the same conversion on the database stopped the router. The changed nets route on M2 to
 # M4, which keeps every layer from M5 up and the vias from V4 up as they are. The fill stays in place.
 # The first pass routes every net whose pins changed on the edited DEF. A later pass (FIX set to the check's file root)
-# routes only the changed nets that the rule check named, on the spliced DEF, with a keep-out on each marker.
+# routes the changed nets that the rule check named, with their neighbours in the markers where those may move, on
+# the spliced DEF, and puts a keep-out on each marker whose neighbour stays held.
 source flow/setup.tcl
 set out $::env(METAL)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -19,13 +20,19 @@ source $platform/setRC.tcl
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
-# Read the nets to route
+# Read the nets to route: on a later pass, every net that a check so far has named, since a net held again went
+# back into markers with the neighbours that it had moved away from
 set changed {}
-set file [open [expr {$fix eq "" ? "$out/reports/changed_nets.txt" : "$fix.nets"}]]
-foreach line [split [string trim [read $file]] \n] {
-  dict set changed [string range $line 0 [string first " " $line]-1] 1
+set lists [expr {$fix eq "" ? "$out/reports/changed_nets.txt" : [lsort [glob [file dirname $fix]/metal_check_*.nets]]}]
+foreach list $lists {
+  set file [open $list]
+  foreach line [split [string trim [read $file]] \n] {
+    if {$line ne ""} {
+      dict set changed [string range $line 0 [string first " " $line]-1] 1
+    }
+  }
+  close $file
 }
-close $file
 foreach name [dict keys $changed] {
   if {[$block findNet $name] eq "NULL"} {
     puts "route: FAIL net $name of the edit is not in the DEF"
@@ -34,18 +41,24 @@ foreach name [dict keys $changed] {
 }
 puts "route: [dict size $changed] nets to route"
 
-# Keep the nets away from each marker of the last check, on its layer, 5 nm beyond the marker
+# Keep the nets away from each marker whose other net stays held, on its layer, 40 nm beyond it
+# The keep-outs of every check so far stay, since a net routed again without them went back to the same places.
 if {$fix ne ""} {
-  set file [open $fix.boxes]
   set keepouts 0
-  foreach line [split [string trim [read $file]] \n] {
-    lassign $line layer left bottom right top
-    odb::dbObstruction_create $block [$tech findLayer $layer] [expr {$left - 20}] [expr {$bottom - 20}] \
-      [expr {$right + 20}] [expr {$top + 20}]
-    incr keepouts
+  foreach boxes [lsort [glob [file dirname $fix]/metal_check_*.boxes]] {
+    set file [open $boxes]
+    foreach line [split [string trim [read $file]] \n] {
+      if {$line eq ""} {
+        continue
+      }
+      lassign $line layer left bottom right top
+      odb::dbObstruction_create $block [$tech findLayer $layer] [expr {$left - 40}] [expr {$bottom - 40}] \
+        [expr {$right + 40}] [expr {$top + 40}]
+      incr keepouts
+    }
+    close $file
   }
-  close $file
-  puts "route: $keepouts keep-outs over the last check's markers"
+  puts "route: $keepouts keep-outs over the markers of the checks so far"
 }
 
 # Hold every other net: its wires become special shapes

@@ -107,10 +107,19 @@ proc copy_wire {source target} {
   return [dict keys $layers]
 }
 
-# Copy the routed nets
-set file [open [expr {$fix eq "" ? "$out/reports/changed_nets.txt" : "$fix.nets"}]]
-set names [lmap line [split [string trim [read $file]] \n] {string range $line 0 [string first " " $line]-1}]
-close $file
+# Copy the routed nets, on a later pass every net that a check so far has named
+set names {}
+set lists [expr {$fix eq "" ? "$out/reports/changed_nets.txt" : [lsort [glob [file dirname $fix]/metal_check_*.nets]]}]
+foreach list $lists {
+  set file [open $list]
+  foreach line [split [string trim [read $file]] \n] {
+    set name [string range $line 0 [string first " " $line]-1]
+    if {$line ne "" && $name ni $names} {
+      lappend names $name
+    }
+  }
+  close $file
+}
 set copied 0
 foreach name $names {
   set source [$scratch_block findNet $name]
