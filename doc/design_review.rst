@@ -291,3 +291,48 @@ spares pass through, and the sign-off command's notes, for faults in the flow, t
      - the spare rules in the floorplan check in CI and in ``make compact-spares`` within ``make compact-signoff``;
        each rule refuses its bad case ``tests/cases/compact_spare_*.tcl`` on the placed database (``make
        compact-test-checks``) and on the final one (``make compact-test-spares``)
+
+Metal-only ECO 2 review
+=======================
+
+The plan of metal-only ECO 2 on release 2.1 (lock lost only by misses, identifier revision) was reviewed from the
+requirements, the spare plan and the ECO's plan, with the RTL, ECO 1's patch and the interface document, for faults at
+limits, errors and mode changes and against the budgets. The lane clock gate, the kit of each cluster, the register
+names, the frozen items and the identifier edit showed no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - The plan said that a fourth miss in the cycle in which the lane is disabled does not set the bit. The interface
+       counts a disable from the cycle in which the core domain loads the transfer, and ``lane_running`` falls one
+       cycle later, so a fourth miss in the load cycle still sets the bit and only one in the next cycle is masked. A
+       testbench written from the plan would expect 0 and read 1.
+     - medium
+     - The row of requests that meet is worded by cycle from the load, in the ECO's interface document and
+       specification.
+     - ``+test=errors,lock_lost,lane_disable``: a disable of every lane aimed at fourth misses one cycle apart, which
+       met lane 3's in the load cycle (bit set) and lane 4's in the next (bit clear), with the frame counts as a
+       second record
+   * - M2
+     - The interface's section on resets at the ports still said that each LOCKED lane sets its lock-lost bit at
+       ``presetn``, as did the specification's flag paragraph and its ``presetn`` text, against the register map.
+     - medium
+     - Every text that said a disable sets the bit is patched (``eco/loss_by_misses.patch``).
+     - ``+test=errors,lock_lost,lane_disable``: ``presetn`` with lanes 0, 1, 2 and 7 LOCKED at 0 and lane 6 at 1,
+       every bit kept
+   * - M3
+     - A net that loses a pin is routed again lighter, so its other loads see less delay. The identifier's decode also
+       drives read data bits from APB inputs with no minimum input delay, and the lane's state decode feeds the state
+       register's own next-state loop, both short hold paths, and no hold buffer can be added.
+     - medium
+     - Every net whose pins change is listed by the edit, and hold at SS, TT and FF on every path through each one is
+       read on release 2.1's extracted layout and again after the edit (``make metal-paths``). Each cluster used keeps
+       its ``BUFx4f`` and one inverter free.
+     - ``make metal-paths`` in the candidate run, record *Metal-only ECO 2 on release 2.1*

@@ -655,6 +655,166 @@ south_strip_c02      54.3, 6.5     ``clknet_leaf_357_core_clock_regs`` 2       `
 south_strip_c03      78.1, 7.6     ``clknet_leaf_350_core_clock_regs`` 1       ``clock_trim_net_1`` 14                     ``clknet_leaf_19_apb_clock`` 1
 ===================  ============  ==========================================  ==========================================  ==========================================
 
+Release 2.2
+===========
+
+Release 2.2 is release 2.1 with metal-only ECO 2, made on release 2.1's final database in the metal layers alone. Two
+things change at the registers:
+
+- ``LANE_STATUS[s]`` bit 3 is set only when lane s leaves LOCKED by its fourth consecutive miss. A lane that leaves
+  LOCKED because you disable it, by a ``LANE_ENABLE`` write or by ``presetn``, keeps the bit as it was. In a
+  point-to-multipoint network the host enables and disables lanes as subcarriers are assigned to the leaf, and the bit
+  is an alarm for a loss of the received signal, not for a change that the host made itself.
+- ``ID`` reads ``0x44465202``, where releases 1.1 to 2.1 read ``0x44465201``.
+
+The bit's text and the rows of requests that meet are in the ECO's copies of *Deframer interface* and *Receive
+deframer specification*, which ``make metal-source`` writes to ``build/metal/source/doc``. A fourth miss in the
+``clk_core`` cycle in which the core domain loads a disable still sets the bit, because the lane runs until the next
+cycle. The ports, pins, pin order, outline, clocks, constraints, scan chains, every cell and the clock trees are
+release 2.1's, and so are the tables of release 2.1 above. ``make metal-views`` writes the views to
+``build/metal/views``, with the spare report ``spares.csv``, whose columns ``used`` and ``function`` mark the spares
+below, and the mask change list ``mask_changes.csv``.
+
+.. list-table:: Spares used by release 2.2 (``eco/spares_used.csv``)
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Spare
+     - Cell
+     - Function
+   * - ``spare_lane_0_c01_inv0``
+     - INVx1
+     - lane 0 locked from the state decode
+   * - ``spare_lane_0_c01_nand0``
+     - NAND2x1
+     - lane 0 locked and running (inverted) into the loss term
+   * - ``spare_lane_1_c01_inv0``
+     - INVx1
+     - lane 1 locked from the state decode
+   * - ``spare_lane_1_c01_nand0``
+     - NAND2x1
+     - lane 1 locked and running (inverted) into the loss term
+   * - ``spare_lane_2_c01_inv0``
+     - INVx1
+     - lane 2 locked from the state decode
+   * - ``spare_lane_2_c01_nand0``
+     - NAND2x1
+     - lane 2 locked and running (inverted) into the loss term
+   * - ``spare_lane_3_c01_inv0``
+     - INVx1
+     - lane 3 locked from the state decode
+   * - ``spare_lane_3_c01_nand0``
+     - NAND2x1
+     - lane 3 locked and running (inverted) into the loss term
+   * - ``spare_lane_4_c01_inv0``
+     - INVx1
+     - lane 4 locked from the state decode
+   * - ``spare_lane_4_c01_nand0``
+     - NAND2x1
+     - lane 4 locked and running (inverted) into the loss term
+   * - ``spare_lane_5_c01_inv0``
+     - INVx1
+     - lane 5 locked from the state decode
+   * - ``spare_lane_5_c01_nand0``
+     - NAND2x1
+     - lane 5 locked and running (inverted) into the loss term
+   * - ``spare_lane_6_c01_inv0``
+     - INVx1
+     - lane 6 locked from the state decode
+   * - ``spare_lane_6_c01_nand0``
+     - NAND2x1
+     - lane 6 locked and running (inverted) into the loss term
+   * - ``spare_lane_7_c01_inv0``
+     - INVx1
+     - lane 7 stay term of the compare (inverted)
+   * - ``spare_lane_7_c01_nand0``
+     - NAND2x1
+     - lane 7 not running or stay into the loss term
+   * - ``spare_south_strip_c01_inv0``
+     - INVx1
+     - constant 1 that removes the identifier term of read data bit 0
+   * - ``spare_south_strip_c02_inv0``
+     - INVx1
+     - inverted status term of read data bit 1
+   * - ``spare_south_strip_c02_oai``
+     - OAI22x1
+     - read data bit 1 status or identifier term
+
+Each lane uses two spares of its upper cluster (``c01``) and the register file three of the south strip's, 19 of the 572.
+Every cluster that the ECO draws on keeps its ``BUFx4f`` and one ``INVx1`` free for a hold fix, and the 553 other
+spares are tied as built.
+
+In lanes 0 to 6 the run enable joins the loss term on its early side, at the state decode, and the correlator's compare
+keeps its gates. In lane 7 the state decode and the loss net both run on M5, so the inverter and NAND2 sit on the
+compare's input of the loss gate instead, which costs the lock-lost flop's ``D`` path 30 ps of its setup slack at SS (312.3 ps on release 2.1, 282.3 ps after).
+Bit 0 of the identifier loses its term through a spare inverter whose input stays on the tie, which holds one input of
+the decode pair of ``prdata[0]``'s OA222 at 1. The ECO changes no pin of a net that has wires above M4.
+
+Masks
+-----
+
+The changed nets are routed on M1 to M4, and every other net keeps its wires, so the masks below change and every
+other layer of the GDS is release 2.1's, the base layers, M5 to M9 and the vias from V4 up among them. The figures are
+from ``scripts/mask_changes.py``, an XOR of the two GDS files layer by layer, on the candidate's layout.
+
+.. list-table:: Layers of release 2.2's GDS that differ from release 2.1's
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Layer
+     - GDS layer
+     - XOR shapes
+     - Shapes, 2.1 / 2.2
+   * - M1
+     - 19/0
+     - 86
+     - 1,057,200 / 1,057,208
+   * - V1
+     - 21/0
+     - 360
+     - 1,623,994 / 1,624,002
+   * - M2
+     - 20/0
+     - 873
+     - 822,129 / 822,638
+   * - V2
+     - 25/0
+     - 1,550
+     - 348,027 / 348,367
+   * - M3
+     - 30/0
+     - 954
+     - 682,545 / 683,416
+   * - V3
+     - 35/0
+     - 521
+     - 112,981 / 113,224
+   * - M4
+     - 40/0
+     - 247
+     - 219,637 / 219,999
+
+M1 changes where the new vias land on the spares' pins, since each V1 carries an M1 enclosure.
+
+Routing a metal change
+----------------------
+
+The steps of section Using the spares route the changed nets, but the detailed router also reroutes neighbours and
+clock trunks on any layer, whatever their wire type. Release 2.2 holds them as follows (``eco/metal_route.tcl``,
+``eco/metal_splice.tcl`` and ``eco/metal_check.tcl``):
+
+1. Write the edited database as DEF, and read it in a scratch session with the LEF files.
+2. Make every net but the changed ones special, with its wires turned into special shapes, which the router only
+   avoids. Destroy the changed nets' wires.
+3. Route the changed nets with ``set_routing_layers -signal M2-M4``, ``global_route`` and ``detailed_route``, with the
+   fill in place.
+4. Copy each changed net's wire into the edited database, path by path, and leave every other wire as it is.
+5. Run the router's own rule check (``drt::check_drc``) on that database around the changed nets. The router checks no
+   corner spacing between its wires and special shapes, so markers can appear here. Route again, as in steps 1 to 4
+   but from the spliced DEF, the changed nets that a marker names, with the marker's other net where that net may move
+   (a signal net with no wires above M4), and put a keep-out 40 nm beyond each marker whose other net stays held.
+   Repeat until no marker names a changed net.
+
 Estimates
 =========
 

@@ -2,8 +2,155 @@
 Release history
 ===============
 
-This document keeps the full records of the signed-off releases 2.0, 1.1 and 1.0, newest first. Each section is the
+This document keeps the full records of the signed-off releases 2.1, 2.0, 1.1 and 1.0, newest first. Each section is the
 README's as it stood for that release.
+
+Release 2.1: spare cells
+========================
+
+.. image:: ../runs/routed_spares.png
+   :alt: Release 2.1 layout
+
+Release 2.1 is commit ``285fe16``, signed off: release 2.0 with spare cells. Its release run, a
+clean clone of ``285fe16`` built from an empty folder, gave ``SIGNOFF PASS deframer_compact: 27 passed`` (``signoff``
+1.6d) in ``make compact-signoff THREADS=12 SIGNOFF_FLAGS="-j 10 --record"``, and its own checks, spare check and view
+checks (``make compact-check-views THREADS=4``) passed. Every stage repeated the candidate's results (commit ``c4d120a``,
+``runs/spares_2_1.rst``). The commits after ``285fe16`` change only documents, test cases and make targets that no stage
+hashes. Releases 2.0 (``1d8560c``), 1.1 (``e144165``) and 1.0 (``bc1970d``) stay signed off, and the stage inputs that
+``make signoff`` and ``make eco-signoff`` hash are unchanged. ``signoff/pending`` is empty. CI (``.ci/run``) passed on clean
+clones of commits ``4f99480`` (6 passed, 0 failed, 1,353 s) and ``9d94a3b``, which declared the release (6 passed, 0
+failed, 1,328 s).
+
+The figures below come from the release run at commit ``285fe16``, except where a row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 38 26
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - Outline
+     - release 2.0's: 165.456 x 100.440 um, 60% starting utilisation by the design's own cells
+     - 16,618.4 um2 (goal at most 16,618.401); core 59.6% full after global placement without spares, 60.1% with them
+     - ``signoff run``, goals; floorplan check in ``make compact-ci-flow``
+   * - Spare clusters and cells
+     - 44 clusters of 13 cells, 572 cells (specification, section Spare cells)
+     - 44 clusters, 572 cells, 78.9 um2, 2 to 16 a region as planned
+     - ``make compact-spares`` on the final database; floorplan check on the placed one
+   * - Spare reach
+     - every standard cell within 25 um of a cluster's middle
+     - farthest cell 21.5 um from a cluster's middle (placed and final)
+     - the same
+   * - Spare ties, outputs, chains, clocks, places
+     - every input on its cluster's tie, every output open, none on a chain or clock net, fixed
+     - all hold on the placed and the final database; none of the 8,904 chain flops is a spare
+     - the same; each rule refused its bad case on the placed and the final database
+   * - Design and bench checks on the patched copy
+     - pass
+     - design 14/14, bench 18/18
+     - ``signoff run``, design and bench
+   * - Payload delivered at ``fec_data``
+     - at least 34.3 Gsymbol/s
+     - 34.326
+     - ``signoff run``, bench ``+test=workload``
+   * - Coverage
+     - at least 90%
+     - lines 99.7%, branches 99.4%
+     - ``signoff run``, coverage
+   * - Mutants caught
+     - at least 85%, and 70% in control
+     - 93.3%, 95% in control; survivors 10, 11 and 106
+     - ``signoff run``, mutants
+   * - Equivalence with the patched RTL's synthesis
+     - pass
+     - 6 of 6 items, with the spares in the final netlist
+     - ``signoff run``, equiv
+   * - Detailed-route markers
+     - none
+     - 0 after the fourteenth pass; the last repair's route 0 after its second fresh session; ``routing`` passed
+     - ``flow/detail_route.tcl``, ``flow/compact/reroute_again.tcl``, ``signoff run``
+   * - Setup slack, routed and extracted
+     - at least 0
+     - func: +15.6 ps (SS), +204.4 (TT), +280.6 (FF)
+     - ``flow/compact/timing.tcl``; ``signoff run``, slack, which read the same to 0.1 ps
+   * - Hold slack, routed and extracted
+     - at least 0
+     - func: +26.2 / +13.5 / +4.3 ps; shift: +8.7 / +5.5 / +1.6 ps (SS / TT / FF)
+     - the same
+   * - Insertion delay, ``clk_core`` and ``clk_fec``
+     - at most 350 ps
+     - 240.0 ps, 203.5 ps (SS)
+     - ``scripts/clock_tree.tcl`` on the final SPEF
+   * - Skew, SRAM pins included
+     - at most 80 ps
+     - ``clk_core`` 61.2 / 50.6 / 45.5 ps, ``clk_fec`` 60.7 / 49.6 / 43.9 ps (SS / TT / FF); in shift at most 64.1 ps (SS)
+     - ``scripts/clock_tree.tcl`` on the final SPEF, ``make compact-own-checks``
+   * - Clock-pin slew at TT
+     - at most 60 ps
+     - 19.4 ps
+     - ``signoff run``, clocks
+   * - Hold buffers
+     - at most 8% of the design's cell area
+     - 3.49% of the design's cells (shift 0.74, SRAM pins 0.48, crossings 0.00, functional 2.27); 3.46% with the spares in the area
+     - ``scripts/cell_mix.tcl``
+   * - SLVT cells
+     - at most 25%
+     - 3.0% (1,690 of 55,936 design cells; the 572 spares are LVT)
+     - ``scripts/cell_mix.tcl``
+   * - Static IR drop
+     - at most 3% per rail
+     - 2.20% VDD, 2.36% VSS at 115.7 mW
+     - ``signoff run``, ir
+   * - Sign-off
+     - SIGNOFF PASS
+     - ``SIGNOFF PASS deframer_compact: 27 passed``; ``lock`` N/A in the clone, ``signoff lock`` passed in the working checkout
+     - ``make compact-signoff`` at ``285fe16``
+   * - Own checks on the layout
+     - pass
+     - four-state simulation of the RTL and the netlist, cell mix, clock trees in both modes at SS, TT and FF, the scan flush through all eight chains (8,904 flops, 88 spare flops left out), and the spare check with its seven bad cases passed
+     - ``make compact-own-checks`` within ``make compact-signoff``
+   * - Views and ``check-views``
+     - pass
+     - ``check_views`` PASS on the 19 views, both bad cases refused; ``spares.csv`` lists the 572 spares
+     - ``make compact-check-views``
+
+Release 2.1 is release 2.0 with spare cells in its base layers, so that a small functional change can later be made
+in the metal layers alone. The RTL, testbench, clocks, modes, SDC, outline, regions, pins, power grid and targets are
+release 2.0's; the spares come from the physical flow only. The specification (section Spare cells) derives the kit,
+the names and the 44 clusters from release 2.0's placement, and the integration notes (section Release 2.1) say how a
+metal-only change frees a spare and connects it, which clock nets lie near each cluster, and what a spare flop needs
+to join a chain.
+
+- ``flow/compact/spares.tcl`` makes the clusters at the end of the compact global placement stage, each on fixed legal
+  sites in the emptiest window near its point, in its region's group, every input on the cluster's ``TIELOx1``, every
+  output open, gates, ties and tie nets dont_touch, flops free.
+- ``flow/compact/scan_chains.tcl`` runs the released stitcher with the spare flops left out; the floorplan check's scan
+  rule and the scan flush leave ``spare_*`` out too, and the cell mix counts spares as a class of their own. The
+  stitcher stops unless the released line that it changes is found exactly once; ``make compact-test-stitcher``, in CI,
+  runs it on two bad copies of the released stitcher (``tests/cases/stitcher_*.sed``), which it must refuse, and on the
+  released one, which it must pass.
+- ``scripts/spare_rules.tcl`` holds the spare rules (count, places, reach, ties, open outputs, chains, clocks): the
+  floorplan check runs them on the placed database in CI, and ``scripts/check_spares.tcl`` on the final database within
+  ``make compact-signoff``, which also writes the spare report ``build/compact/views/spares.csv`` with the views. The
+  seven bad cases ``tests/cases/compact_spare_*.tcl`` are each refused by their own rule on both databases.
+- The last repair's ECO route runs its fresh sessions over a window that widens with each attempt
+  (``flow/compact/reroute_again.tcl``): on release 2.1's layout the released session's small window stopped inside the
+  router, and a window of 30 gcells routed the net clean.
+
+What was found on the way (``runs/spares_2_1.rst``):
+
+- The first full run stopped at the scan stage: the compact stitcher held the released line that it changes as a Tcl
+  word with an unbalanced brace.
+- The spares did not move the placement: the lane strips rose 0.6 points to 61.3 to 61.7%, timing at placement stayed
+  at +83.4 and +3.0 ps, and global routing had no overflow.
+- In the second full run the shift repair found -10.9 ps of hold at FF on an SRAM write-data pin and added five hold
+  buffers. Its ECO route stopped on DRT-1231 at an untouched flop, and the released fresh session over that one net,
+  in a window of 19 by 15 gcells, stopped inside the router twice (the second time in the candidate). A window of 65 by
+  53 gcells routed it with no marker.
+- The release run from an empty folder repeated the candidate's results stage by stage, the router's two stops
+  included.
 
 Release 2.0: compact derivative
 ===============================

@@ -1,10 +1,10 @@
 # Metal-only ECO 2: the router's own rule check on the spliced layout, around the changed nets
 
 # The scratch route holds its neighbours as special shapes, and the router checks no corner spacing against those,
-# so this session reads the spliced database, in which every net is an ordinary one again. Markers that name a
-# changed net go to PASS.nets for the next scratch route, with the marker's other net where that may move (a signal
-# net with no wires above M4), and otherwise the marker to PASS.boxes as a keep-out; a marker between two other nets
-# is release 2.1's and is left out.
+# so this session reads the spliced database, in which every net is an ordinary one again. Markers that name a net
+# routed so far (a changed net, or a neighbour that an earlier pass moved) go to PASS.nets for the next scratch route,
+# with the marker's other net where that may move (a signal net with no wires above M4), and otherwise the marker to
+# PASS.boxes as a keep-out; a marker between two other nets is release 2.1's and is left out.
 source flow/setup.tcl
 source eco/metal_wires.tcl
 set out $::env(METAL)
@@ -12,14 +12,22 @@ read_db $out/6_final.odb
 set block [ord::get_db_block]
 set scale [$block getDbUnitsPerMicron]
 
+# The nets routed so far: the changed ones, and every net that an earlier check named
 set changed {}
-set file [open $out/reports/changed_nets.txt]
-foreach line [split [string trim [read $file]] \n] {
-  dict set changed [string range $line 0 [string first " " $line]-1] 1
+foreach list [concat [list $out/reports/changed_nets.txt] [lsort [glob -nocomplain $out/reports/metal_check_*.nets]]] {
+  if {[file tail $list] eq "$::env(PASS).nets"} {
+    continue
+  }
+  set file [open $list]
+  foreach line [split [string trim [read $file]] \n] {
+    if {$line ne ""} {
+      dict set changed [string range $line 0 [string first " " $line]-1] 1
+    }
+  }
+  close $file
 }
-close $file
 
-# Check a box over every pin of the changed nets, with 10 um of margin
+# Check a box over every pin of the nets routed so far, with 10 um of margin
 set left 1e18
 set bottom 1e18
 set right -1e18

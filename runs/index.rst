@@ -37,12 +37,15 @@ Back-end trial, length 16 placement   detailed route  -213.0/-190.5   after CTS 
 *Compact placement*, run 4            placed          +84.0 / +3.1    0 / 0          n/a     0         n/a     49,157, 7,239
 *Compact, first full run*             GDS, signoff    +18.1 / +25.4   0 / 0          +0.6    0         0       55,719, 7,936
 *Compact, release 2.0*                GDS, signoff    +18.1 / +25.4   0 / 0          +0.6    0         0       55,719, 7,936
-*Spares*, on release 2.0's placement  legalised        n/a            n/a            n/a     not run   n/a     +572 spares
+*Spares*, on release 2.0's placement  legalised       n/a             n/a            n/a     not run   n/a     +572 spares
 *Spares*, first full run              scan (stopped)  not timed       n/a            n/a     not run   n/a     49,157, 7,239
 *Spares*, second full run             last repair     +15.6 / +21.7   0 / 0          -10.9   0         0       55,931, n/a
                                       (stopped)
 *Spares*, release 2.1 candidate       GDS, signoff    +15.6 / +21.7   0 / 0          +1.6    0         0       55,936, 7,952
 *Spares*, release 2.1                 GDS, signoff    +15.6 / +21.7   0 / 0          +1.6    0         0       55,936, 7,952
+*ECO 2*, scratch routes 1 and 2       ECO route       not timed       n/a            n/a     n/a       0       +0 cells
+*ECO 2*, scratch route 3              ECO splice      not timed       n/a            n/a     n/a       0       +0 cells
+*ECO 2*, release 2.2 candidate        GDS, signoff    +15.5 / +21.7   0 / 0          +1.5    n/a       10      55,936, 7,952
 ====================================  ==============  ==============  =============  ======  ========  ======  ================
 
 The cell area is that of the synthesised cells on the floorplan, and after the clock tree that of the repaired
@@ -70,3 +73,9 @@ The spare rows are release 2.1's runs (``runs/spares_2_1.rst``), read as the com
 spares out. The second full run's hold is that of ``shift`` at FF before the last repair, which added five buffers;
 its figures after that repair are the candidate's, whose stages from the fill onward ran again in the same folder.
 The release 2.1 row is the release run, a clean clone of commit ``285fe16`` built from an empty folder.
+The ECO 2 rows are the scratch routes of metal-only ECO 2 on release 2.1's final database (``runs/metal_eco_2.rst``),
+with the router's markers at their end. Routes 1 and 2 wrote no usable database (a script stop, and changed nets held by
+a name misread), route 3 routed the first edit, whose changes of nets above M4 ended it, and the candidate is the
+edit that leaves those nets as they are, after five routes again; its DRC count is the sign-off routing check's
+markers. Its cells and area are release 2.1's, since no cell changes.
+

@@ -41,3 +41,17 @@ deframer_eco,setup_slack_ns,0.014107
 deframer_eco,synth_cells,49149
 deframer_eco,timed_endpoints,38584
 deframer_eco,wire_length_um,454742
+deframer_metal,bench_payload_gsps,34.326
+deframer_metal,cell_area_um2,8030.42
+deframer_metal,core_area_um2,16048.7
+deframer_metal,die_area_um2,16618.4
+deframer_metal,excepted_endpoints,1158
+deframer_metal,exceptions,20
+deframer_metal,hold_slack_ns,0.001538
+deframer_metal,max_delays_ns,0.888889
+deframer_metal,period_ns,0.888889
+deframer_metal,power_mw,115.697
+deframer_metal,setup_slack_ns,0.01552
+deframer_metal,synth_cells,49166
+deframer_metal,timed_endpoints,38584
+deframer_metal,wire_length_um,411010
