@@ -658,8 +658,9 @@ south_strip_c03      78.1, 7.6     ``clknet_leaf_350_core_clock_regs`` 1       `
 Release 2.2
 ===========
 
-Release 2.2 is release 2.1 with metal-only ECO 2, made on release 2.1's final database in the metal layers alone. Two
-things change at the registers:
+Release 2.2 is release 2.1 with metal-only ECO 2, made on release 2.1's final database in the metal layers alone. It is
+not signed off yet, and the figures below are its candidate's (record *Metal-only ECO 2 on release 2.1*). Two things
+change at the registers:
 
 - ``LANE_STATUS[s]`` bit 3 is set only when lane s leaves LOCKED by its fourth consecutive miss. A lane that leaves
   LOCKED because you disable it, by a ``LANE_ENABLE`` write or by ``presetn``, keeps the bit as it was. In a

@@ -123,10 +123,11 @@ Release 2.1's layout is `runs/routed_spares.png`, release 2.0's `runs/routed_com
   counts every net routed so far. A later pass can also keep long neighbours held and move the changed net instead,
   or choose another copy of the word decode for the OAI22. Each pass takes 12 to 25 minutes, most of it in pin access
   over the whole die.
-- Release 2.2's release run has not finished. It runs in a clean clone of commit `58bee8a`, made in this session with
-  an empty build folder, whose stage inputs for release 2.1's layout are those of the release commit; once that layout
-  is built, the clone moves to the release commit and `make metal-signoff` and `make metal-check-views` run in the same
-  folder. Until then release 2.2 is not declared.
+- Release 2.2's release run has not finished. It builds release 2.1's layout in a clean clone of commit `58bee8a`,
+  started with an empty build folder, whose stage inputs for that layout are those of every later commit; once the
+  route of the ECO closes, the clone moves to the release commit and `make metal-signoff` and `make
+  metal-check-views` run in the same folder. Until then release 2.2 is not declared.
+- `make metal-check-views` was not run on the candidate, so release 2.2's views and their checks are open.
 - In lane 7 the run enable joins the loss gate's compare input, behind the next-state logic, against the plan's early
   side, because the state decode and the loss net run on M5 and any change of their pins would change that mask. It
   costs 30 ps of setup slack at SS on that lane's lock-lost flop (+282.3 ps left).
