@@ -58,7 +58,7 @@ The figures below come from the candidate run, except where a row names another 
 
 | Release | Commit | What it is | Sign-off | Record |
 |---|---|---|---|---|
-| 2.2 (not signed off) | candidate `7f4eba8` | Metal-only ECO 2 on release 2.1: lock lost only by misses, `ID` 0x44465202, in 19 spares and seven masks (M1 to M4, V1 to V3) | candidate on release 2.1's release-run database: `SIGNOFF FAIL deframer_metal: 27 passed; failed: routing, drc`, two corner-spacing markers pending; the release run from an empty folder is open | [runs/metal_eco_2.rst](runs/metal_eco_2.rst) |
+| 2.2 (not signed off) | candidate `7f4eba8` | Metal-only ECO 2 on release 2.1: lock lost only by misses, `ID` 0x44465202, in 19 spares and seven masks (M1 to M4, V1 to V3) | candidate on release 2.1's release-run database: `SIGNOFF FAIL deframer_metal: 27 passed; failed: routing, drc`, both pending; the release run from an empty folder is open | [runs/metal_eco_2.rst](runs/metal_eco_2.rst) |
 | 2.1 | `285fe16` | Release 2.0 with 44 clusters of spare cells | `make compact-signoff`, `SIGNOFF PASS deframer_compact: 27 passed` | [runs/spares_2_1.rst](runs/spares_2_1.rst) |
 | 2.0 | `1d8560c` | Compact derivative: release 1.1 on a 165.456 x 100.440 um outline; rebuilt by `make compact-*` at its commit | `make compact-signoff`, `SIGNOFF PASS deframer_compact: 27 passed` | [runs/compact_2_0.rst](runs/compact_2_0.rst) |
 | 1.1 | `e144165` | ECO 1, lock-lost bit, on release 1.0's layout | `make eco-signoff`, `SIGNOFF PASS deframer_eco: 28 passed` | [runs/eco_1.rst](runs/eco_1.rst) |
