@@ -27,8 +27,9 @@ and the mask change list with its bad case passed on its layout; the view checks
 `make metal-signoff` in a clean clone from an empty build folder, was started beside the candidate and had reached
 release 2.1's detailed routing (`runs/metal_eco_2.rst`, section Release run). Releases 2.1, 2.0 (`1d8560c`), 1.1
 (`e144165`) and 1.0 (`bc1970d`) stay signed off, and the stage inputs that `make compact-*`, `make signoff` and `make
-eco-signoff` hash are unchanged. CI (`.ci/run`) passed on a clean clone of commit `52ebf76` (6 passed, 0 failed, 564
-s); the later commits change the ECO's route and check scripts, which CI does not run, and documents.
+eco-signoff` hash are unchanged. CI (`.ci/run`) passed on clean clones of commits `52ebf76` (6 passed, 0 failed, 564
+s) and `3eba8ce` (6 passed, 0 failed, 417 s); the commits after `3eba8ce` change only the README and the integration
+notes.
 
 The figures below come from the candidate run, except where a row names another run.
 
