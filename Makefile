@@ -115,10 +115,10 @@ clean:
 
 FORCE:
 
-# Continuous integration of release 2.2: the lock, the function checks of ECO 2's patched copy, and release 2.1's
-# flow through global placement, after which its floorplan checks, stitcher guard and early sign-off run side by side
-# The frozen releases keep only release 1.0's design check, since their sources reach the patched copy and their
-# flows read files that no later change touches.
+# Continuous integration of release 2.2: the lock, the function checks of its patched copy, and its flow through
+# global placement, after which the floorplan and constraint checks, stitcher guard and early sign-off run side by side
+# The earlier releases keep only release 1.0's design check, since their sources reach the patched copy and they
+# rebuild at their own commits.
 CI_OUT := build/signoff
 CI_LOGS := build/ci
 
@@ -126,6 +126,10 @@ CI_LOGS := build/ci
 define ci_step
 ( start=$$(date +%s); $(2) > $(CI_LOGS)/$(1).log 2>&1; echo $$? $$(( $$(date +%s) - start )) > $(CI_LOGS)/$(1).status ) &
 endef
+
+# Run the design, bench, coverage and mutants of release 2.2's patched copy
+CI_FUNCTION = signoff run signoff/deframer_compact.toml -D compact=$(COMPACT) --only design,bench,coverage,mutants \
+  --out $(CI_OUT)/ci_function -j 6
 
 # Run the lock with release 1.0's design check, because a run that judges nothing fails, as lock alone does in a
 # clone that has no locked copy beside it
@@ -136,9 +140,9 @@ CI_LOCK := signoff run signoff/deframer.toml --only lock,design --out $(CI_OUT)/
 ci:
 	@rm -rf $(CI_LOGS)
 	@mkdir -p $(CI_OUT) $(CI_LOGS)
-	@$(MAKE) --no-print-directory eco-source metal-source
+	@$(MAKE) --no-print-directory compact-source
 	@$(call ci_step,lock,$(CI_LOCK)) \
-	$(call ci_step,function,$(MAKE) --no-print-directory metal-ci) \
+	$(call ci_step,function,$(CI_FUNCTION)) \
 	$(call ci_step,compact_gplace,$(MAKE) --no-print-directory compact-gplace THREADS=8) \
 	wait $$!; \
 	if [ "$$(cut -d' ' -f1 $(CI_LOGS)/compact_gplace.status)" = 0 ]; then \
@@ -265,4 +269,3 @@ include scripts/checks.mk
 include flow/views.mk
 include eco/eco.mk
 include flow/compact/compact.mk
-include eco/metal.mk

@@ -60,12 +60,19 @@ foreach {clock chains half} {clk_core {0 1 2 3 4} 444.445 clk_fec {5 6} 457.143 
 }
 
 # Synchroniser first stages, by the clock that captures them
+# The Gray pointer bits are left out of the default set. Two exceptions of one kind on the same pin replace each
+# other, so the pointers' tighter bound must be the only one that names them.
 proc first_stages {clock {pattern */metastable*/D}} {
   set stages {}
   foreach pin [all_registers -clock $clock -data_pins] {
-    if {[string match $pattern [get_full_name $pin]]} {
-      lappend stages $pin
+    set name [get_full_name $pin]
+    if {![string match $pattern $name]} {
+      continue
     }
+    if {$pattern eq "*/metastable*/D" && [string match *_pointer_synchronizer/* $name]} {
+      continue
+    }
+    lappend stages $pin
   }
   return $stages
 }

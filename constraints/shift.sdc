@@ -7,8 +7,10 @@ set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
 # Select scan_clk at the clock muxes and the scan inputs at every scan flop
+# The case goes on the flops' SE pins rather than on scan_en. scan_en also drives the lane clock gates' test
+# enable, and with that pin held at 1 the kit's gate has no rising clock arc, which leaves the lanes unclocked.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -28,7 +30,7 @@ set_load 4 [all_outputs]
 # The functional clock pins are left out because the muxes block them.
 source /opt/signoff/sdc.tcl
 set scan_arrival [at_mean_arrival scan_clk]
-set inputs [get_ports -filter "direction == input" {rx_* paddr* psel penable pwrite pwdata* rst_* presetn scan_in*}]
+set inputs [get_ports -filter "direction == input" {rx_* paddr* psel penable pwrite pwdata* rst_* presetn scan_in* scan_en}]
 set outputs [all_outputs]
 set_input_delay {*}$scan_arrival -max 5000 $inputs
 set_input_delay {*}$scan_arrival -min 0 $inputs

@@ -1,16 +1,15 @@
-# Receive deframer sign-off, compact derivative: release 1.1's function on a 165.456 x 100.440 um outline
+# Receive deframer sign-off, compact derivative: release 2.2's function on a 165.456 x 100.440 um outline
 # Modes, macros, scan, workload and crossings are the release's (signoff/deframer_setup.toml), which also carries
 # the released die's feed points. Included files cannot override each other, so they are repeated here with the
 # compact die's feed points.
 
 include = ["signoff/deframer.limits.toml"]
-design = "$eco/source/design.json"
+design = "$compact/source/design.json"
 patience = 4
 
-# make passes the derivative's and ECO 1's build folders as -D compact=DIR -D eco=DIR.
+# make passes the derivative's build folder as -D compact=DIR.
 [vars]
 compact = "build/compact"
-eco = "build/eco"
 
 [files]
 synth = "$compact/1_synth.v"

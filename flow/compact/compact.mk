@@ -1,4 +1,4 @@
-# Compact derivative: release 1.1's function on a smaller outline
+# Compact derivative: release 2.2's function on a smaller outline
 
 # Leave the including makefile's default goal as it was
 compact_default_goal := $(.DEFAULT_GOAL)
@@ -8,11 +8,18 @@ COMPACT ?= $(BUILD_ROOT)/compact
 # The release rules that COMPACT_MAKE runs on the derivative's folder would meet these rules for the same files
 ifneq ($(abspath $(BUILD)),$(abspath $(COMPACT)))
 
-COMPACT_RTL = $$(jq -r '.files[]' $(ECO_SOURCE)/design.json)
+# Release 2.2's source: the frozen RTL, bench and documents with ECO 1's, ECO 2's and the repairs' patches
+COMPACT_SOURCE := $(COMPACT)/source
+COMPACT_RTL_PATCHES := $(ECO_PATCHES) eco/loss_by_misses.patch eco/loss_by_misses_bench.patch eco/repairs.patch
+COMPACT_PATCHES := $(COMPACT_RTL_PATCHES) eco/documents.patch
+COMPACT_RTL = $$(jq -r '.files[]' $(COMPACT_SOURCE)/design.json)
 COMPACT_SDC := $(SDC_FUNC) $(SDC_SHIFT)
 
 # Inputs of each stage, whose content decides whether it runs again
-INPUTS_COMPACT_SYNTH := $(ECO_PATCHES) $(RTL_FILES) design.json flow/synth.tcl
+# Synthesis hashes only the patches that reach the RTL, so that a change of the bench or the documents leaves the
+# layout as it is.
+INPUTS_COMPACT_SOURCE := $(COMPACT_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv sim/*.sv doc/*.rst) design.json
+INPUTS_COMPACT_SYNTH := $(COMPACT_RTL_PATCHES) $(RTL_FILES) design.json flow/synth.tcl
 INPUTS_COMPACT_FLOORPLAN := $(SETUP) flow/scan.tcl flow/compact/floorplan.tcl
 INPUTS_COMPACT_PDN := $(SETUP) flow/compact/power_grid.tcl
 INPUTS_COMPACT_GPLACE := $(SETUP) flow/compact/global_place.tcl flow/compact/spares.tcl $(SDC_FUNC)
@@ -29,9 +36,10 @@ INPUTS_COMPACT_FINAL := $(SETUP) flow/compact/corner.tcl flow/compact/timing.tcl
   scripts/clock_tree.tcl $(COMPACT_SDC)
 INPUTS_COMPACT_GDS := flow/gds.py
 
-.PHONY: compact-synth compact-floorplan compact-pdn compact-gplace compact-place compact-scan compact-cts \
+.PHONY: compact-source compact-synth compact-floorplan compact-pdn compact-gplace compact-place compact-scan compact-cts \
   compact-route compact compact-final compact-gds compact-signoff compact-own-checks compact-views \
   compact-check-views compact-ci compact-ci-flow compact-check-floorplan compact-test-checks
+compact-source: $(COMPACT_SOURCE)/design.json
 compact-synth: $(COMPACT)/1_synth.v
 compact-floorplan: $(COMPACT)/2_floorplan.odb
 compact-pdn: $(COMPACT)/3_pdn.odb
@@ -92,9 +100,21 @@ define compact_clock_tree
 	done
 endef
 
-# Synthesise release 1.1's function: the copy of the RTL that ECO 1's patch makes
+# Copy the frozen sources and apply the patches in order; the copy's design.json names its own files
+$(COMPACT_SOURCE)/design.json: $(COMPACT)/compact-source.stamp
+	rm -rf $(COMPACT_SOURCE) $(COMPACT_SOURCE).new
+	mkdir -p $(COMPACT_SOURCE).new
+	cp -r $(ECO_COPIED) $(COMPACT_SOURCE).new/
+	for patch in $(COMPACT_PATCHES); do patch -s -p1 -d $(COMPACT_SOURCE).new < $$patch || exit 1; done
+	jq --arg prefix $(COMPACT_SOURCE)/ $(ECO_PREFIX_PATHS) $(COMPACT_SOURCE).new/design.json \
+	  > $(COMPACT_SOURCE).new/design.json.new
+	mv $(COMPACT_SOURCE).new/design.json.new $(COMPACT_SOURCE).new/design.json
+	mv $(COMPACT_SOURCE).new $(COMPACT_SOURCE)
+	@echo "compact-source: $(COMPACT_PATCHES) applied to a copy in $(COMPACT_SOURCE)"
+
+# Synthesise the patched copy
 # The copy is made again whenever a document changes, so it orders the stage without dating it.
-$(COMPACT)/1_synth.v: $(COMPACT)/compact-synth.stamp | $(ECO_SOURCE)/design.json
+$(COMPACT)/1_synth.v: $(COMPACT)/compact-synth.stamp | $(COMPACT_SOURCE)/design.json
 	$(call compact_stage,1_synth,RTL_FILES="$(COMPACT_RTL)" $(YOSYS) -c flow/synth.tcl)
 
 $(COMPACT)/2_floorplan.odb: $(COMPACT)/compact-floorplan.stamp $(COMPACT)/1_synth.v
@@ -196,14 +216,14 @@ $(COMPACT)/6_final.gds: $(COMPACT)/compact-gds.stamp $(COMPACT)/6_final.done
 # Sign-off of the derivative, then the own checks on its layout
 COMPACT_CHECKS := $(BUILD_ROOT)/compact_checks
 compact-signoff: $(COMPACT)/6_final.gds $(COMPACT)/reports/routed.png $(COMPACT)/1_synth.v
-	signoff run signoff/deframer_compact.toml -D compact=$(COMPACT) -D eco=$(ECO) $(SIGNOFF_FLAGS)
+	signoff run signoff/deframer_compact.toml -D compact=$(COMPACT) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory compact-own-checks
 
 # -o keeps that make from the stages behind the derivative's files, whose stamps would hash the release's RTL list.
 COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT) -o $(COMPACT)/6_final.odb -o $(COMPACT)/6_final.def \
   -o $(COMPACT)/6_final.spef -o $(COMPACT)/6_final.v -o $(COMPACT)/6_final.gds
 
-compact-own-checks: $(COMPACT)/6_final.done $(ECO_SOURCE)/design.json
+compact-own-checks: $(COMPACT)/6_final.done $(COMPACT_SOURCE)/design.json
 	$(COMPACT_MAKE) own-checks CHECKS_DIR=$(COMPACT_CHECKS) RTL_FILES="$(COMPACT_RTL)" \
 	  XCHECK_NETLIST=$(COMPACT)/6_final.v CELL_MIX_DATABASE=$(COMPACT)/6_final.odb \
 	  CLOCK_TREE_DATABASE=$(COMPACT)/6_final.odb CLOCK_TREE_SPEF=$(COMPACT)/6_final.spef \
@@ -312,7 +332,7 @@ compact-test-stitcher: | $(COMPACT)/.folders
 
 # The derivative's flow checks, early sign-off and floorplan check, for CI
 compact-ci: compact-ci-flow compact-test-checks compact-test-stitcher
-	signoff run signoff/deframer_compact.toml -D compact=$(COMPACT) -D eco=$(ECO) --early $(COMPACT)/4_gplace.odb \
+	signoff run signoff/deframer_compact.toml -D compact=$(COMPACT) --early $(COMPACT)/4_gplace.odb \
 	  --out $(CI_OUT)/ci_compact_early -j 4
 
 endif
