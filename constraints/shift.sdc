@@ -9,8 +9,15 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 # Select scan_clk at the clock muxes and the scan inputs at every scan flop
 # The case goes on the flops' SE pins rather than on scan_en. scan_en also drives the lane clock gates' test
 # enable, and with that pin held at 1 the kit's gate has no rising clock arc, which leaves the lanes unclocked.
+# The spare flops keep SE on their tie cell and are left out.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
+set scan_enables {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"] {
+  if {![string match spare_* [get_full_name $pin]]} {
+    lappend scan_enables $pin
+  }
+}
+set_case_analysis 1 $scan_enables
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -16,7 +16,6 @@ foreach line [split $messages \n] {
 }
 
 # Count endpoints that no check or path delay times
-# Behind a clock gate held open by scan_en the timer sees no clock, so only the functional mode is held to this.
 tee -quiet -variable messages {check_setup -verbose -unconstrained_endpoints}
 set unconstrained 0
 foreach line [split $messages \n] {
@@ -27,12 +26,45 @@ foreach line [split $messages \n] {
   tee -quiet -variable path [list report_checks -to [get_pins $pin] -path_delay max -format end]
   if {[string match "*No paths found*" $path]} {
     incr unconstrained
-    if {$mode eq "func"} {
-      lappend failures "unconstrained endpoint: $pin"
-    }
+    lappend failures "unconstrained endpoint: $pin"
   }
 }
 puts "checks: $mode has $unconstrained unconstrained endpoints"
+
+# Hold every Gray pointer first stage to the 700 ps bound on each path from the other clock
+# The bound is read from the timed paths rather than the SDC, because where two path delays name one pin the timer
+# keeps only the later one. The stage's own reset reaches the pin from its own clock and is left aside.
+if {$mode eq "func"} {
+  set pointer_pins [get_pins -hierarchical *_pointer_synchronizer/metastable*/D]
+  if {![llength $pointer_pins]} {
+    lappend failures "pointer bound: no pin matches *_pointer_synchronizer/metastable*/D"
+  }
+  set bounded 0
+  foreach pin $pointer_pins {
+    set name [get_full_name $pin]
+    tee -quiet -variable report [list report_checks -to $pin -path_delay max -format full -digits 3 \
+      -group_path_count 8 -endpoint_path_count 8]
+    set bounds {}
+    foreach path [lrange [split [string map {Startpoint: \x01} $report] \x01] 1 end] {
+      set launch ""
+      set capture ""
+      regexp {^[^\n]*\n[^\n]*clocked by (\S+)\)} $path -> launch
+      regexp {Endpoint:[^\n]*\n[^\n]*clocked by (\S+)\)} $path -> capture
+      if {$launch ne $capture} {
+        lappend bounds [expr {[regexp {(\S+)\s+\S+\s+max_delay\n} $path -> bound] ? "max_delay $bound" : "no max_delay"}]
+      }
+    }
+    set bounds [lsort -unique $bounds]
+    if {![llength $bounds]} {
+      lappend failures "pointer bound: $name has no timed path from another clock"
+    } elseif {$bounds ne [list "max_delay 700.000"]} {
+      lappend failures "pointer bound: $name has [join $bounds { and }] from another clock, not 700 ps"
+    } else {
+      incr bounded
+    }
+  }
+  puts "checks: $mode has $bounded of [llength $pointer_pins] pointer first stages bounded at 700 ps"
+}
 
 # Macros placed and fixed inside the core, on the manufacturing grid, apart from each other
 set core [$block getCoreArea]

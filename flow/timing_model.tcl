@@ -16,14 +16,6 @@ read_spef $::env(SPEF)
 read_sdc $::env(SDC)
 progress "read $::env(DATABASE), $::env(SPEF) and $::env(SDC)"
 
-# Let scan_clk through the lane clock gates in shift
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which would leave the gated lanes out of
-# the model. The case moves from the port to the scan flops' own SE pins, as in the flow's timing reports.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
-}
-
 set output $::env(OUTPUT)
 write_timing_model -library_name deframer_${mode}_[string tolower $corner] -cell_name deframer $output
 progress "wrote the model"

@@ -217,7 +217,21 @@ $(COMPACT)/6_final.gds: $(COMPACT)/compact-gds.stamp $(COMPACT)/6_final.done
 COMPACT_CHECKS := $(BUILD_ROOT)/compact_checks
 compact-signoff: $(COMPACT)/6_final.gds $(COMPACT)/reports/routed.png $(COMPACT)/1_synth.v
 	signoff run signoff/deframer_compact.toml -D compact=$(COMPACT) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory compact-own-checks
+	$(MAKE) --no-print-directory compact-own-checks compact-pointer-delays
+
+# Worst Gray pointer bit against its 700 ps bound, and the widest spread within a pointer, at each corner
+.PHONY: compact-pointer-delays
+compact-pointer-delays: $(COMPACT)/6_final.done | $(COMPACT_CHECKS)
+	@for corner in SS TT FF; do \
+	  BUILD=$(COMPACT) DATABASE=$(COMPACT)/6_final.odb SPEF=$(COMPACT)/6_final.spef CORNER=$$corner THREADS=1 \
+	    $(OPENROAD) -exit -no_init scripts/pointer_delays.tcl > $(COMPACT_CHECKS)/pointer_delays_$$corner.log 2>&1 & \
+	done; \
+	wait; \
+	for corner in SS TT FF; do \
+	  grep -q "^pointer_delays: $$corner largest" $(COMPACT_CHECKS)/pointer_delays_$$corner.log || \
+	    { tail -5 $(COMPACT_CHECKS)/pointer_delays_$$corner.log; echo "pointer_delays: $$corner did not finish"; exit 1; }; \
+	  grep "^pointer_delays:" $(COMPACT_CHECKS)/pointer_delays_$$corner.log; \
+	done
 
 # -o keeps that make from the stages behind the derivative's files, whose stamps would hash the release's RTL list.
 COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT) -o $(COMPACT)/6_final.odb -o $(COMPACT)/6_final.def \
@@ -299,6 +313,36 @@ $(addprefix compact-case-,$(COMPACT_CASES)): compact-case-%: $(COMPACT)/4_gplace
 	fi; \
 	grep -q "^FAIL .*$$rule" $$log || { echo "$$case: refused, but not by its rule ($$rule), log in $$log"; exit 1; }; \
 	echo "$$case: refused, $$(grep -m1 "^FAIL .*$$rule" $$log)"
+
+# Each bad copy of the constraints must be refused by the flow checks, and for its own rule only
+# A case is a sed script on constraints/MODE.sdc, where MODE is the word after constraints_ in its name. The floorplan
+# cases' target takes these cases too, so that CI's make -j 4 runs them beside the others.
+CONSTRAINT_CASES := $(patsubst tests/cases/%.sed,%,$(wildcard tests/cases/constraints_*.sed))
+.PHONY: compact-test-constraints $(addprefix compact-constraints-case-,$(CONSTRAINT_CASES))
+compact-test-checks: compact-test-constraints
+compact-test-constraints: $(addprefix compact-constraints-case-,$(CONSTRAINT_CASES))
+
+$(addprefix compact-constraints-case-,$(CONSTRAINT_CASES)): compact-constraints-case-%: $(COMPACT)/4_gplace.odb
+	@case=tests/cases/$*.sed; \
+	mode=$$(echo $* | cut -d_ -f2); \
+	sdc=constraints/$$mode.sdc; \
+	copy=$(COMPACT)/logs/$*.sdc; \
+	log=$(COMPACT)/logs/$*.log; \
+	rule=$$(sed -n 's/^# Refused by: //p' $$case); \
+	[ -n "$$rule" ] || { echo "$$case: names no rule that must refuse it"; exit 1; }; \
+	[ -f $$sdc ] || { echo "$$case: no $$sdc for mode $$mode"; exit 1; }; \
+	sed -f $$case $$sdc > $$copy; \
+	cmp -s $$sdc $$copy && { echo "$$case: changes nothing in $$sdc"; exit 1; }; \
+	if env BUILD=$(COMPACT) MODE=$$mode SDC_$$(echo $$mode | tr a-z A-Z)=$$copy $(OPENROAD) -exit -no_init \
+	    flow/ci_checks.tcl > $$log 2>&1; then \
+	  echo "$$case: accepted, but should be refused"; exit 1; \
+	fi; \
+	grep -q "^FAIL $$rule" $$log || { echo "$$case: refused, but not by its rule ($$rule), log in $$log"; exit 1; }; \
+	if grep "^FAIL" $$log | grep -qv "^FAIL $$rule"; then \
+	  echo "$$case: refused by another rule as well, log in $$log"; exit 1; \
+	fi; \
+	echo "$$case: refused, $$(grep -m1 "^FAIL $$rule" $$log)"; \
+	grep "^checks: $$mode" $$log | sed "s|^|$$case: |"
 
 # Each bad copy of the released stitcher must stop the compact stitcher's guard, and the good copy must pass it
 # The guard runs in a folder of its own that holds the copy under the released name. Past the guard, the copy finds
