@@ -188,7 +188,16 @@ proc eco_route_end {nets report {reasons {}}} {
   puts "reroute: [dict size $stripped] nets to route"
 
   # Route them in five passes, the most that this session serves
-  set names [eco_route_attempt [dict keys $stripped] $report 5 0]
+  # With ECO_ROUTE_LATER set, every stripped net goes to the fresh sessions of eco_route_again instead, so that a
+  # router session that stops or runs out of memory costs only that session.
+  if {[info exists ::env(ECO_ROUTE_LATER)] && $::env(ECO_ROUTE_LATER)} {
+    set names {}
+    foreach name [dict keys $stripped] {
+      dict set names $name "left to a fresh session"
+    }
+  } else {
+    set names [eco_route_attempt [dict keys $stripped] $report 5 0]
+  }
   eco_route_left $names $report $start
   return [dict keys $stripped]
 }

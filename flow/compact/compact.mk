@@ -179,7 +179,8 @@ compact-reroute-session:
 # Fill the routed rows and swap slow drivers of steep inputs to SLVT, then fix the last violations as ECO 1 did on
 # its routed layout: each mode is repaired on the parasitics of the step before, at SS, TT and FF read as sign-off
 # reads them, with new buffers in the fill and their nets routed by an incremental global route and the detailed
-# router
+# router. The detailed route runs in the fresh sessions alone: in the repair's own session on this layout the router
+# grew to 47 GB in its first pass and was killed.
 # The repair of shift writes 6_final, so the stage ends on a marker file that only a whole run writes.
 $(COMPACT)/6_final.done: $(COMPACT)/compact-repair.stamp $(COMPACT)/6_1_route.odb
 	rm -f $@ $(COMPACT)/reports/eco_route_6_3_repair_func.nets $(COMPACT)/reports/eco_route_6_final.nets
@@ -190,11 +191,11 @@ $(COMPACT)/6_final.done: $(COMPACT)/compact-repair.stamp $(COMPACT)/6_1_route.od
 	$(call compact_stage,6_slew,ECO_IN=6_2_filled ECO_OUT=6_2_slew $(OPENROAD) -exit -no_init flow/compact/slew.tcl)
 	@grep "^slew: " $(COMPACT)/logs/6_slew.log
 	$(call compact_stage,6_extract_slew,STAGE=6_2_slew $(OPENROAD) -exit -no_init flow/extract.tcl)
-	$(call compact_stage,6_repair_func,ECO_MODE=func ECO_IN=6_2_slew ECO_OUT=6_3_repair_func \
+	$(call compact_stage,6_repair_func,ECO_MODE=func ECO_IN=6_2_slew ECO_OUT=6_3_repair_func ECO_ROUTE_LATER=1 \
 	  $(OPENROAD) -exit -no_init eco/repair.tcl)
 	$(call compact_reroute,$(COMPACT)/6_3_repair_func.odb,$(COMPACT)/reports/eco_route_6_3_repair_func)
 	$(call compact_stage,6_extract_func,STAGE=6_3_repair_func $(OPENROAD) -exit -no_init flow/extract.tcl)
-	$(call compact_stage,6_repair_shift,ECO_MODE=shift ECO_IN=6_3_repair_func ECO_OUT=6_final \
+	$(call compact_stage,6_repair_shift,ECO_MODE=shift ECO_IN=6_3_repair_func ECO_OUT=6_final ECO_ROUTE_LATER=1 \
 	  $(OPENROAD) -exit -no_init eco/repair.tcl)
 	$(call compact_reroute,$(COMPACT)/6_final.odb,$(COMPACT)/reports/eco_route_6_final)
 	$(call compact_stage,6_extract_final,STAGE=6_final $(OPENROAD) -exit -no_init flow/extract.tcl)
