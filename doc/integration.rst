@@ -123,7 +123,9 @@ Resets
 ======
 
 Each domain has its own active-low reset pin, asynchronous to every clock. The block synchronises each pin to its
-domain's clock, so the clock must run while the pin is low. Hold each pin low for at least its minimum length, alone or
+domain's clock, so the clock must run while the pin is low. Both data clocks must run while ``rst_core_n`` or
+``rst_fec_n`` is low, because each of these resets clears the queue pointers on both sides, and otherwise the queues
+can overflow once when the stopped clock runs again. Hold each pin low for at least its minimum length, alone or
 together with the others, from any state. *Receive deframer specification*, section Minimum reset lengths, derives
 these lengths, and *Deframer interface*, section Resets at the ports, gives what you see at the ports.
 
@@ -149,8 +151,9 @@ these lengths, and *Deframer interface*, section Resets at the ports, gives what
    * - ``presetn``
      - ``pclk``
      - 8 ``pclk`` cycles
-     - Returns the register file to its reset values and abandons any transfer. Both configurations are sent again, so
-       every lane stays disabled until you write ``LANE_ENABLE``. The other domains' counters are kept.
+     - Returns the register file to its reset values and abandons any transfer. Both configurations are sent again,
+       each once its bridge has dropped any acknowledge from before the reset (after its clock runs again, if it is
+       stopped), so every lane stays disabled until you write ``LANE_ENABLE``. The other domains' counters are kept.
 
 The timing models show setup checks on the three reset pins. They stand for the block's bound on the wire to its
 synchronisers, not for a synchronous input. Constrain the paths to the reset pins as asynchronous at the top level, as
@@ -282,8 +285,9 @@ To shift:
 
 #. Hold ``scan_mode`` high, so that ``scan_clk`` drives all three trees, and ``scan_en`` high, so that every scan flop
    takes its scan input and every lane clock gate is open.
-#. Drive ``scan_in`` and pulse ``scan_clk`` at up to 100 MHz. Every port in shift has half the ``scan_clk`` period as
-   its budget, from the mean clock arrival in the table above.
+#. Drive ``scan_in`` and pulse ``scan_clk`` at up to 100 MHz. In shift every port but the clocks and ``scan_mode``,
+   ``scan_en`` included, has half the ``scan_clk`` period as its budget, from the mean clock arrival in the table
+   above.
 #. The bit driven before edge k appears on ``scan_out`` after edge k + L - 1 for a chain of L flops, inverted when L is
    odd. 1,362 edges load or unload the longest chain.
 #. Return ``scan_en`` and ``scan_mode`` low, and reset all three domains before function.
@@ -582,6 +586,14 @@ Freeing a spare and connecting it:
    -end_incremental`` and ``detailed_route``, with the fill left in place. Extract, time both modes at SS, TT and FF,
    and sign off as for any layout. No cell moves, so the base layers stay as they are.
 
+The detailed router of step 3 also reroutes neighbours and clock trunks on any layer, whatever their wire type, which
+changes masks that the edit does not need. To hold them, route the changed nets in a scratch session from the DEF with
+every other net made special, its wires turned into special shapes, and copy the new wires into the edited database.
+The router then checks no corner spacing or end-of-line rule against the special shapes, so run its rule check
+(``drt::check_drc``) on the result, around every net that it routed, and route again where a marker remains. The
+scripts of ECO 2 on release 2.1 do this (commit ``ca5f1b7``, section *Metal-only ECO 2 on release 2.1 (not released)* of
+the release history); their last candidate still left corner-spacing markers where a route again moved a long neighbour.
+
 A spare flip-flop in use needs:
 
 - its ``CLK`` on a leaf net of its domain's tree, not on the tree's trunk, so that its insertion delay matches its
@@ -658,163 +670,87 @@ south_strip_c03      78.1, 7.6     ``clknet_leaf_350_core_clock_regs`` 1       `
 Release 2.2
 ===========
 
-Release 2.2 is release 2.1 with metal-only ECO 2, made on release 2.1's final database in the metal layers alone. It is
-not signed off yet, and the figures below are its candidate's (record *Metal-only ECO 2 on release 2.1*). Two things
-change at the registers:
+Release 2.2 is a new layout of the compact derivative on release 2.1's outline, pins, regions, power grid and spare
+clusters, built from the RTL with three patches after ECO 1's (record *Release 2.2*). Four things change at the
+registers:
 
 - ``LANE_STATUS[s]`` bit 3 is set only when lane s leaves LOCKED by its fourth consecutive miss. A lane that leaves
   LOCKED because you disable it, by a ``LANE_ENABLE`` write or by ``presetn``, keeps the bit as it was. In a
   point-to-multipoint network the host enables and disables lanes as subcarriers are assigned to the leaf, and the bit
   is an alarm for a loss of the received signal, not for a change that the host made itself.
 - ``ID`` reads ``0x44465202``, where releases 1.1 to 2.1 read ``0x44465201``.
+- A lane in VERIFY follows the reference's frame number, and the reference holds through a handover, so numbering is
+  continuous across every anchor handover. That includes a lane that locks just before the anchor leaves and an
+  anchor that you disable.
+- The register file samples the bridges' acknowledges without a reset. After ``presetn``, a domain whose clock is
+  stopped gets the reset configuration once its clock runs again, with ``STATUS`` bit 8 or 9 at 1 until then, and a
+  snapshot read of it ends after 32 wait states with ``pslverr`` and the clock-lost bit set.
 
-The bit's text and the rows of requests that meet are in the ECO's copies of *Deframer interface* and *Receive
-deframer specification*, which ``make metal-source`` writes to ``build/metal/source/doc``. A fourth miss in the
-``clk_core`` cycle in which the core domain loads a disable still sets the bit, because the lane runs until the next
-cycle. The ports, pins, pin order, outline, clocks, constraints, scan chains, every cell and the clock trees are
-release 2.1's, and so are the tables of release 2.1 above. ``make metal-views`` writes the views to
-``build/metal/views``, with the spare report ``spares.csv``, whose columns ``used`` and ``function`` mark the spares
-below, and the mask change list ``mask_changes.csv``.
+The texts of these behaviours are in the release's copies of *Deframer interface* and *Receive deframer
+specification*, which ``make compact-source`` writes to ``build/compact/source/doc``. Two constraint changes reach the
+hand-off constraints:
 
-.. list-table:: Spares used by release 2.2 (``eco/spares_used.csv``)
+- In shift the case analysis holds the scan flops' ``SE`` pins at 1, and ``scan_en`` has an input delay of half the
+  ``scan_clk`` period like the other ports. A case on ``scan_en`` would also hold the lane clock gates' test enable at
+  1, where the kit's Liberty gives the gate no rising clock arc, and the lane registers would drop out of shift timing
+  at the top level.
+- The Gray pointer bits are bounded to 700 ps at their synchronisers, and no other exception names those pins.
+
+The ports, pins, pin order, outline, clocks, supply and spare clusters are release 2.1's. Every cell is placed again,
+so every mask changes, and the figures below replace release 2.1's (``make integration-tables`` on the release run's
+views). ``make compact-views`` writes the views to ``build/compact/views``, with the spare report ``spares.csv``. The
+table of clock leaf nets near each spare cluster in section Using the spares is release 2.1's; print it for this
+layout with ``make compact-spare-clocks`` before you use a spare flip-flop.
+
+.. list-table:: Clock insertion at the block pins, earliest register / mean / latest register, in ps, release 2.2 release run (7b2e183)
    :header-rows: 1
-   :widths: 30 12 58
+   :widths: 16 28 28 28
 
-   * - Spare
-     - Cell
-     - Function
-   * - ``spare_lane_0_c01_inv0``
-     - INVx1
-     - lane 0 locked from the state decode
-   * - ``spare_lane_0_c01_nand0``
-     - NAND2x1
-     - lane 0 locked and running (inverted) into the loss term
-   * - ``spare_lane_1_c01_inv0``
-     - INVx1
-     - lane 1 locked from the state decode
-   * - ``spare_lane_1_c01_nand0``
-     - NAND2x1
-     - lane 1 locked and running (inverted) into the loss term
-   * - ``spare_lane_2_c01_inv0``
-     - INVx1
-     - lane 2 locked from the state decode
-   * - ``spare_lane_2_c01_nand0``
-     - NAND2x1
-     - lane 2 locked and running (inverted) into the loss term
-   * - ``spare_lane_3_c01_inv0``
-     - INVx1
-     - lane 3 locked from the state decode
-   * - ``spare_lane_3_c01_nand0``
-     - NAND2x1
-     - lane 3 locked and running (inverted) into the loss term
-   * - ``spare_lane_4_c01_inv0``
-     - INVx1
-     - lane 4 locked from the state decode
-   * - ``spare_lane_4_c01_nand0``
-     - NAND2x1
-     - lane 4 locked and running (inverted) into the loss term
-   * - ``spare_lane_5_c01_inv0``
-     - INVx1
-     - lane 5 locked from the state decode
-   * - ``spare_lane_5_c01_nand0``
-     - NAND2x1
-     - lane 5 locked and running (inverted) into the loss term
-   * - ``spare_lane_6_c01_inv0``
-     - INVx1
-     - lane 6 locked from the state decode
-   * - ``spare_lane_6_c01_nand0``
-     - NAND2x1
-     - lane 6 locked and running (inverted) into the loss term
-   * - ``spare_lane_7_c01_inv0``
-     - INVx1
-     - lane 7 stay term of the compare (inverted)
-   * - ``spare_lane_7_c01_nand0``
-     - NAND2x1
-     - lane 7 not running or stay into the loss term
-   * - ``spare_south_strip_c01_inv0``
-     - INVx1
-     - constant 1 that removes the identifier term of read data bit 0
-   * - ``spare_south_strip_c02_inv0``
-     - INVx1
-     - inverted status term of read data bit 1
-   * - ``spare_south_strip_c02_oai``
-     - OAI22x1
-     - read data bit 1 status or identifier term
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``
+     - 174.1 / 191.4 / 216.3
+     - 134.7 / 148.2 / 167.5
+     - 114.0 / 125.4 / 142.5
+   * - ``clk_fec``
+     - 142.1 / 153.8 / 181.9
+     - 113.6 / 123.4 / 147.4
+     - 97.8 / 107.6 / 129.5
+   * - ``pclk``
+     - 90.4 / 98.0 / 104.7
+     - 70.2 / 76.3 / 81.6
+     - 59.5 / 65.0 / 69.6
+   * - ``scan_clk`` (shift)
+     - 143.4 / 188.2 / 228.8
+     - 114.8 / 146.7 / 174.4
+     - 98.9 / 124.7 / 144.7
 
-Each lane uses two spares of its upper cluster (``c01``) and the register file three of the south strip's, 19 of the 572.
-Every cluster that the ECO draws on keeps its ``BUFx4f`` and one ``INVx1`` free for a hold fix, and the 553 other
-spares are tied as built.
-
-In lanes 0 to 6 the run enable joins the loss term on its early side, at the state decode, and the correlator's compare
-keeps its gates. In lane 7 the state decode and the loss net both run on M5, so the inverter and NAND2 sit on the
-compare's input of the loss gate instead, which costs the lock-lost flop's ``D`` path 30 ps of its setup slack at SS (312.3 ps on release 2.1, 282.3 ps after).
-Bit 0 of the identifier loses its term through a spare inverter whose input stays on the tie, which holds one input of
-the decode pair of ``prdata[0]``'s OA222 at 1. The ECO changes no pin of a net that has wires above M4.
-
-Masks
------
-
-The changed nets are routed on M1 to M4, and every other net keeps its wires, so the masks below change and every
-other layer of the GDS is release 2.1's, the base layers, M5 to M9 and the vias from V4 up among them. The figures are
-from ``scripts/mask_changes.py``, an XOR of the two GDS files layer by layer, on the candidate's layout.
-
-.. list-table:: Layers of release 2.2's GDS that differ from release 2.1's
+.. list-table:: Data port budgets as written in the hand-off constraints, in ps, release 2.2 release run (7b2e183)
    :header-rows: 1
-   :widths: 20 20 30 30
+   :widths: 34 22 22 22
 
-   * - Layer
-     - GDS layer
-     - XOR shapes
-     - Shapes, 2.1 / 2.2
-   * - M1
-     - 19/0
-     - 86
-     - 1,057,200 / 1,057,208
-   * - V1
-     - 21/0
-     - 360
-     - 1,623,994 / 1,624,002
-   * - M2
-     - 20/0
-     - 873
-     - 822,129 / 822,638
-   * - V2
-     - 25/0
-     - 1,550
-     - 348,027 / 348,367
-   * - M3
-     - 30/0
-     - 954
-     - 682,545 / 683,416
-   * - V3
-     - 35/0
-     - 521
-     - 112,981 / 113,224
-   * - M4
-     - 40/0
-     - 247
-     - 219,637 / 219,999
-
-M1 changes where the new vias land on the spares' pins, since each V1 carries an M1 enclosure.
-
-Routing a metal change
-----------------------
-
-The steps of section Using the spares route the changed nets, but the detailed router also reroutes neighbours and
-clock trunks on any layer, whatever their wire type. Release 2.2 holds them as follows (``eco/metal_route.tcl``,
-``eco/metal_splice.tcl`` and ``eco/metal_check.tcl``):
-
-1. Write the edited database as DEF, and read it in a scratch session with the LEF files.
-2. Make every net but the changed ones special, with its wires turned into special shapes, which the router only
-   avoids. Destroy the changed nets' wires.
-3. Route the changed nets with ``set_routing_layers -signal M2-M4``, ``global_route`` and ``detailed_route``, with the
-   fill in place.
-4. Copy each changed net's wire into the edited database, path by path, and leave every other wire as it is.
-5. Run the router's own rule check (``drt::check_drc``) on that database around the changed nets. The router checks no
-   corner spacing between its wires and special shapes, so markers can appear here. Route again, as in steps 1 to 4
-   but from the spliced DEF, the changed nets that a marker names, with the marker's other net where that net may move
-   (a signal net with no wires above M4), and put a keep-out 40 nm beyond each marker whose other net stays held.
-   Repeat until no marker names a changed net.
+   * - Delay
+     - SS
+     - TT
+     - FF
+   * - ``rx_*`` input, ``-max`` (360 ps budget)
+     - 567.8
+     - 520.7
+     - 494.9
+   * - ``rx_*`` input, ``-min`` (0 ps budget)
+     - 175.1
+     - 135.8
+     - 115.9
+   * - ``fec_*`` output, ``-max`` (410 ps budget)
+     - 242.9
+     - 276.5
+     - 293.8
+   * - ``fec_*`` output, ``-min`` (0 ps budget)
+     - -140.6
+     - -113.3
+     - -99.1
 
 Estimates
 =========

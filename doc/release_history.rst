@@ -2,8 +2,23 @@
 Release history
 ===============
 
-This document keeps the full records of the signed-off releases 2.1, 2.0, 1.1 and 1.0, newest first. Each section is the
-README's as it stood for that release.
+This document keeps the full records of the signed-off releases 2.1, 2.0, 1.1 and 1.0, newest first, and of the
+metal-only ECO 2 that release 2.2 replaced. Each release's section is the README's as it stood for that release.
+
+Metal-only ECO 2 on release 2.1 (not released)
+==============================================
+
+ECO 2 made release 2.2's first two changes (lock lost only by a fourth miss, ``ID`` 0x44465202) in 19 spares and the
+masks M1 to M4 and V1 to V3 of release 2.1's final database. Its candidate (scripts of commit ``7f4eba8``) gave
+``SIGNOFF FAIL deframer_metal: 27 passed; failed: routing, drc``: the scratch route, which holds every other net as
+special shapes, checks no corner spacing against them, and the routes again that cleared the markers on changed nets
+moved neighbours into new ones (10 markers in ``routing``, 5 of rule M3.S.6 in ``drc``). Every other group passed,
+``frozen``, ``equiv`` and timing among them. The record is ``runs/metal_eco_2.rst``.
+
+Release 2.2 then took four repairs that need new cells, so it became a new run of the compact flow with all patches,
+and the metal-only ECO left the build. Its scripts (``eco/metal_*.tcl``, ``eco/metal.mk``, ``eco/spares_used.csv``,
+``signoff/deframer_metal.toml``) stay in the tree and run at commit ``ca5f1b7``, where ``eco/metal.mk`` is included by
+the Makefile: ``make metal-signoff`` there builds release 2.1 and the ECO from an empty folder.
 
 Release 2.1: spare cells
 ========================

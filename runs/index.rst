@@ -46,6 +46,7 @@ Back-end trial, length 16 placement   detailed route  -213.0/-190.5   after CTS 
 *ECO 2*, scratch routes 1 and 2       ECO route       not timed       n/a            n/a     n/a       0       +0 cells
 *ECO 2*, scratch route 3              ECO splice      not timed       n/a            n/a     n/a       0       +0 cells
 *ECO 2*, release 2.2 candidate        GDS, signoff    +15.5 / +21.7   0 / 0          +1.5    n/a       10      55,936, 7,952
+*Release 2.2*                         GDS, signoff    +20.1 / +31.8   0 / 0          +2.0    0         0       55,905, 7,952
 ====================================  ==============  ==============  =============  ======  ========  ======  ================
 
 The cell area is that of the synthesised cells on the floorplan, and after the clock tree that of the repaired
@@ -78,4 +79,5 @@ with the router's markers at their end. Routes 1 and 2 wrote no usable database 
 a name misread), route 3 routed the first edit, whose changes of nets above M4 ended it, and the candidate is the
 edit that leaves those nets as they are, after five routes again; its DRC count is the sign-off routing check's
 markers. Its cells and area are release 2.1's, since no cell changes.
-
+The release 2.2 row is its release run (``runs/release_2_2.rst``), a new layout of the compact flow, read as the
+spare rows are, with the overflow of the global route after repair and the sign-off routing check's markers.

@@ -14,19 +14,19 @@ deframer,synth_cells,49279
 deframer,timed_endpoints,38552
 deframer,wire_length_um,452237
 deframer_compact,bench_payload_gsps,34.326
-deframer_compact,cell_area_um2,8030.42
+deframer_compact,cell_area_um2,8030.59
 deframer_compact,core_area_um2,16048.7
 deframer_compact,die_area_um2,16618.4
-deframer_compact,excepted_endpoints,1158
+deframer_compact,excepted_endpoints,902
 deframer_compact,exceptions,20
-deframer_compact,hold_slack_ns,0.001582
-deframer_compact,max_delays_ns,0.888889
+deframer_compact,hold_slack_ns,0.002027
+deframer_compact,max_delays_ns,1.58889
 deframer_compact,period_ns,0.888889
-deframer_compact,power_mw,115.696
-deframer_compact,setup_slack_ns,0.01561
-deframer_compact,synth_cells,49149
-deframer_compact,timed_endpoints,38584
-deframer_compact,wire_length_um,410710
+deframer_compact,power_mw,115.748
+deframer_compact,setup_slack_ns,0.020049
+deframer_compact,synth_cells,49226
+deframer_compact,timed_endpoints,38592
+deframer_compact,wire_length_um,408713
 deframer_eco,bench_payload_gsps,34.326
 deframer_eco,cell_area_um2,8029.38
 deframer_eco,core_area_um2,18559.8

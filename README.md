@@ -7,105 +7,99 @@ per `clk_fec` cycle. It is one flat block in ASAP7 at 1.125 GHz (SS, 0.63 V, 100
 128 x 64 SRAM queues between `clk_core` and `clk_fec`, an APB3 register file on `pclk`, and a scan shift mode on
 `scan_clk`.
 
-![Release 2.2 layout](runs/routed_metal.png)
+![Release 2.2 layout](runs/routed_2_2.png)
 
-The picture is the routed layout of release 2.2's candidate, metal-only ECO 2 on release 2.1 (`eco/metal_image.tcl` on
-its final database, scaled to 800 pixels): the 47 nets whose pins changed and the 19 spares that drive them in
-yellow, in the eight lane strips and the south strip.
+The picture is the routed layout of release 2.2's release run (`flow/image_routed.tcl`, scaled to 800 pixels): the
+lane strips in the west, the north band under both pin groups, and the eight SRAMs in two rows of mirrored pairs in the
+east.
 
 ## Status
 
-**Release 2.1 (commit `285fe16`) is the latest release. Release 2.2, metal-only ECO 2 on it, is not signed off:** its
-candidate layout keeps corner-spacing markers where the route moved neighbours of the changed nets, which stand in
-`signoff/pending`. The candidate (scripts of commit `7f4eba8`, whose route passes ran one at a time by hand) edited
-release 2.1's final database from release 2.1's release run (a copy of that build folder, whose files are the release
-run's byte for byte). `signoff run signoff/deframer_metal.toml` on it gave `SIGNOFF FAIL deframer_metal: 27 passed;
-failed: routing, drc`; every other group passed, `frozen`, `equiv`, `bench`, `coverage`, `mutants`, `gatesim`, timing
-and IR among them. The own checks (four-state simulation of the patched RTL and of the final netlist, cell mix, clock
-trees in both modes at SS, TT and FF, the scan flush through all eight chains), the spare check with its six bad cases
-and the mask change list with its bad case passed on its layout; the view checks were not run on it. The release run,
-`make metal-signoff` in a clean clone from an empty build folder, was started beside the candidate and had reached
-release 2.1's detailed routing (`runs/metal_eco_2.rst`, section Release run). Releases 2.1, 2.0 (`1d8560c`), 1.1
-(`e144165`) and 1.0 (`bc1970d`) stay signed off, and the stage inputs that `make compact-*`, `make signoff` and `make
-eco-signoff` hash are unchanged. CI (`.ci/run`) passed on clean clones of commits `52ebf76` (6 passed, 0 failed, 564
-s) and `3eba8ce` (6 passed, 0 failed, 417 s); the commits after `3eba8ce` change only the README and the integration
-notes.
+**Release 2.2 is signed off on its release run. Its release commit is `7b2e183`; later commits change no stage
+input.** Release 2.2 is
+a new run of the compact flow from the RTL with three patches after ECO 1's: ECO 2's change (lock lost only by a fourth
+miss, `ID` 0x44465202) and four repairs (the register file's acknowledge synchroniser, frame numbering across an
+anchor handover, the Gray pointers' 700 ps bound, and the shift constraints of the gated lanes). Its release run is a
+clean clone of commit `fd3ef39` built from an empty folder with `make compact-gds compact-final THREADS=12`, moved to
+commits `04908ca` and `7b2e183` where they changed stage inputs (`runs/release_2_2.rst`). Its sign-off run,
+`make compact-signoff THREADS=12 SIGNOFF_FLAGS="-j 10 --record"` at `7b2e183`, gave `SIGNOFF PASS deframer_compact:
+27 passed` (`signoff` 1.6d), and its hand-off views were written again and passed their checks
+(`make compact-check-views THREADS=3`). Of the own checks, the four-state simulations of the
+patched RTL and of the final netlist and the cell mix passed; the clock trees, the scan flush, the spare check and the
+pointer delays were still running when this was written.
 
-The figures below come from the candidate run, except where a row names another run.
+The bench's tests of the two RTL repairs are not in this commit: the sign-off bench ran the 18 existing runs, which the
+repairs pass, but no run that fails on the design before the repairs.
+
+Releases 2.1, 2.0 (`1d8560c`), 1.1 (`e144165`) and 1.0 (`bc1970d`) stay signed off and rebuild at their own commits,
+since the constraints that their flows read have changed. The metal-only ECO 2 on release 2.1, which release 2.2
+replaces, did not close its route and was not released; its scripts run at commit `ca5f1b7` (release history, section
+Metal-only ECO 2 on release 2.1). CI (`.ci/run`) passed on a clean clone of commit `04908ca` (6 passed, 0 failed,
+605 s).
+
+The figures below come from release 2.2's release run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| The change | lock lost only by a fourth miss; `ID` 0x44465202 (integration notes, section Release 2.2) | patched RTL, specification, interface document, bench and model; equivalence with the patched RTL's synthesis 6 of 6 items | `eco/loss_by_misses*.patch`; `signoff run`, equiv |
-| Metal only | no cell added, removed, moved or resized; base layers, clock trees, pins, pin order, outline, M5 to M9 and V4 to V9 unchanged; at most 200 nets rerouted | `frozen` 16 of 16 items; goals cells_added, cells_removed, cells_moved, cells_resized 0, nets_rerouted 66 | `signoff run`, frozen and goals |
-| Masks | as few as the change needs | seven: M1, V1, M2, V2, M3, V3, M4; every other GDS layer as release 2.1's | `make metal-mask-changes`; its bad case (one M6 box) listed as M6 alone |
-| Spares used | the committed table; each cluster used keeps a `BUFx4f` or two inverters free | 19 of 572 (`eco/spares_used.csv`): 2 in each lane's `c01`, 1 in `south_strip_c01`, 2 in `south_strip_c02`; each keeps its `BUFx4f` and an `INVx1` | `make metal-spares`; six bad cases refused (`make metal-test-spares`) |
-| Design and bench checks on the patched copy | pass | design 14/14, bench 18/18 with `+test=errors,lock_lost,lane_disable` | `signoff run`, design and bench |
+| Setup slack, routed and extracted | at least 0 | func: `clk_core` +20.1 ps, `clk_fec` +31.8 ps (SS); +244.1 (TT), +284.9 (FF) | `flow/compact/timing.tcl` on the final SPEF |
+| Hold slack, routed and extracted | at least 0 | func: +27.9 / +13.1 / +3.2 ps; shift: +7.9 / +5.9 / +2.0 ps (SS / TT / FF) | the same |
+| Gray pointer bits | at most 700 ps each | worst bit 252.2 / 171.2 / 126.5 ps (SS / TT / FF), 447.8 ps below the bound at SS; widest spread within one pointer 71.3 ps (SS) | `make compact-pointer-delays` |
+| Insertion delay, `clk_core` and `clk_fec` | at most 350 ps | 242.1 ps, 210.0 ps (SS) | `flow/compact/timing.tcl` stage's clock tree report |
+| Skew, SRAM pins included | at most 80 ps | `clk_core` 63.3 ps, `clk_fec` 57.8 ps (SS) | the same |
+| Routing | no marker | 0 after the detailed route (20 passes) and after the shift repair's route | `flow/detail_route.tcl`, `flow/compact/reroute_again.tcl` |
+| Clock-pin slew at TT | at most 60 ps | 20.5 ps | `signoff run`, clocks |
+| Hold buffers | at most 8% of the design's cell area | 3.39% (shift 0.74, SRAM pins 0.47, crossings 0.00, functional 2.18), spares left out | `scripts/cell_mix.tcl` |
+| SLVT cells | at most 25% | 3.1% (1,713 of 55,905 design cells) | `scripts/cell_mix.tcl` |
+| Static IR drop | at most 3% per rail | 2.01% VDD, 2.15% VSS at 115.7 mW | `signoff run`, ir |
+| Design and bench checks on the patched copy | pass | design 14 of 14, bench 18 of 18 | `signoff run`, design and bench |
 | Payload delivered at `fec_data` | at least 34.3 Gsymbol/s | 34.326 | `signoff run`, bench `+test=workload` |
 | Coverage | at least 90% | lines 99.7%, branches 99.4% | `signoff run`, coverage |
 | Mutants caught | at least 85%, and 70% in control | 93.3%, 95% in control; survivors 10, 11 and 106 | `signoff run`, mutants |
-| Routing | no marker | 10 corner-spacing markers (1 on M2, 9 on M3) in `routing`, 5 of rule M3.S.6 in `drc`, where the route again moved neighbours; pending | `eco/metal_check.tcl`; `signoff run`, routing and drc |
-| Setup slack, routed and extracted | at least 0 | func: +15.5 ps (SS), +204.4 (TT), +280.6 (FF) | `flow/compact/timing.tcl` on the ECO's SPEF; `signoff run`, slack |
-| Hold slack, routed and extracted | at least 0 | func: +26.2 / +13.5 / +4.3 ps; shift: +7.7 / +4.6 / +1.5 ps (SS / TT / FF) | the same |
-| Changed paths | read before and after the edit | setup at the changed registers +265.4 / +265.5 ps (SS), lane 7 +312.3 / +282.3; hold through the changed nets +51.8 / +52.4 ps (FF), +75.4 / +76.2 (TT) | `make metal-paths` |
-| Insertion delay, `clk_core` and `clk_fec` | at most 350 ps | 240.1 ps, 203.5 ps (SS) | `scripts/clock_tree.tcl` on the ECO's SPEF |
-| Skew, SRAM pins included | at most 80 ps | `clk_core` 61.2 ps, `clk_fec` 60.7 ps (SS) | the same |
-| Clock-pin slew at TT | at most 60 ps | 19.4 ps | `signoff run`, clocks |
-| Hold buffers | at most 8% of the design's cell area | 3.49% (shift 0.74, SRAM pins 0.48, crossings 0.00, functional 2.27), the spares in use counted apart | `scripts/cell_mix.tcl` with the table |
-| SLVT cells | at most 25% | 3.0% (1,690 of 55,936 design cells; the 19 spares in use are LVT) | `scripts/cell_mix.tcl` |
-| Static IR drop | at most 3% per rail | 2.20% VDD, 2.36% VSS at 115.7 mW | `signoff run`, ir |
-| Sign-off | SIGNOFF PASS | `SIGNOFF FAIL deframer_metal: 27 passed; failed: routing, drc` | `signoff run signoff/deframer_metal.toml` on the candidate |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS deframer_compact: 27 passed` | `signoff run signoff/deframer_compact.toml` |
 
 ## Releases
 
 | Release | Commit | What it is | Sign-off | Record |
 |---|---|---|---|---|
-| 2.2 (not signed off) | candidate `7f4eba8` | Metal-only ECO 2 on release 2.1: lock lost only by misses, `ID` 0x44465202, in 19 spares and seven masks (M1 to M4, V1 to V3) | candidate on release 2.1's release-run database: `SIGNOFF FAIL deframer_metal: 27 passed; failed: routing, drc`, both pending; the release run from an empty folder is open | [runs/metal_eco_2.rst](runs/metal_eco_2.rst) |
+| 2.2 | `7b2e183` | Release 2.1's outline with ECO 2's change and four repairs, a new layout | `make compact-signoff`, `SIGNOFF PASS deframer_compact: 27 passed` | [runs/release_2_2.rst](runs/release_2_2.rst) |
 | 2.1 | `285fe16` | Release 2.0 with 44 clusters of spare cells | `make compact-signoff`, `SIGNOFF PASS deframer_compact: 27 passed` | [runs/spares_2_1.rst](runs/spares_2_1.rst) |
-| 2.0 | `1d8560c` | Compact derivative: release 1.1 on a 165.456 x 100.440 um outline; rebuilt by `make compact-*` at its commit | `make compact-signoff`, `SIGNOFF PASS deframer_compact: 27 passed` | [runs/compact_2_0.rst](runs/compact_2_0.rst) |
+| 2.0 | `1d8560c` | Compact derivative: release 1.1 on a 165.456 x 100.440 um outline | `make compact-signoff`, `SIGNOFF PASS deframer_compact: 27 passed` | [runs/compact_2_0.rst](runs/compact_2_0.rst) |
 | 1.1 | `e144165` | ECO 1, lock-lost bit, on release 1.0's layout | `make eco-signoff`, `SIGNOFF PASS deframer_eco: 28 passed` | [runs/eco_1.rst](runs/eco_1.rst) |
 | 1.0 | `bc1970d` | The block | `make signoff`, `SIGNOFF PASS deframer: 27 passed` | [runs/release_1_0.rst](runs/release_1_0.rst) |
+| ECO 2 (not released) | `7f4eba8` (candidate) | Metal-only ECO 2 on release 2.1 | `SIGNOFF FAIL deframer_metal: 27 passed; failed: routing, drc` | [runs/metal_eco_2.rst](runs/metal_eco_2.rst) |
 
-`make compact-*` and `build/compact` build release 2.1, and `make metal-*` and `build/metal` release 2.2 on it; release 2.0 rebuilds from its commit `1d8560c`.
+`make compact-*` and `build/compact` build release 2.2. Every earlier release rebuilds from its own commit.
 
-## Release 2.2: metal-only ECO 2
+## Release 2.2
 
-Release 2.2 changes two things at the registers, in the metal layers of release 2.1 alone (integration notes, section
-Release 2.2). `LANE_STATUS[s]` bit 3 is set only when lane s leaves LOCKED by its fourth consecutive miss, so that
-disabling a lane, which the host does as subcarriers are assigned and taken away, raises no alarm. `ID` reads
-`0x44465202`. The RTL, specification, interface document, testbench and model change by patches in `eco/`
-(`loss_by_misses.patch`, `loss_by_misses_bench.patch`) that make applies after ECO 1's to a copy in
-`build/metal/source`; `rtl/` and `tb/` stay as they are.
+Release 2.2 changes four things at the registers (integration notes, section Release 2.2):
 
-- `eco/metal_edit.tcl` finds the lock-lost and identifier logic by query in release 2.1's final database and wires
-  19 spares (`eco/spares_used.csv`): an inverter and a NAND2 per lane that put the run enable on the loss term, a
-  spare inverter whose tied input makes a constant 1 that removes bit 0's identifier term, and an inverter with an
-  OAI22 that adds it to bit 1. It changes no pin of a net with wires above M4, and in lane 7, whose state decode and
-  loss net run on M5, the run enable joins the compare's input instead of the decode (30 ps of that flop's 312 ps of
-  setup slack at SS).
-- `eco/metal_route.tcl` routes the 47 changed nets on M2 to M4 in a scratch session from the DEF, with every other net
-  held as special shapes, and `eco/metal_splice.tcl` copies their wires into the edited database. No cell is added,
-  removed, moved or resized, and the fill, clock trees and power grid stay as they are.
-- The router checks no corner spacing or end-of-line rule between its wires and special shapes, so
-  `eco/metal_check.tcl` runs the router's own rule check on the spliced database, and the nets that its markers name
-  are routed again with their movable neighbours and keep-outs, up to five times. On the candidate the markers on
-  changed nets went from 21 to 2, but neighbours that the passes moved left markers of their own (open items).
-- `make metal-paths` reads setup at the changed registers and hold on every path through each changed net on
-  release 2.1's extracted layout and on the ECO's: worst setup +265.4 and +265.5 ps (SS), worst hold +51.8 and +52.4 ps
-  (FF). No hold fix was needed.
-- `scripts/mask_changes.py` writes the mask change list, an XOR of the two GDS files: M1, V1, M2, V2, M3, V3 and M4
-  change, every other layer is release 2.1's. `scripts/check_spares.tcl` and `scripts/cell_mix.tcl` hold the spares in
-  use to the committed table.
+- `LANE_STATUS[s]` bit 3 is set only when lane s leaves LOCKED by its fourth consecutive miss, not when it is disabled.
+- `ID` reads `0x44465202`.
+- Frame numbering stays continuous across every anchor handover. A lane in VERIFY follows the reference's nearest
+  number, so a lane that has just locked can take over as anchor, and the reference holds in the cycle of a handover,
+  so a disabled anchor, whose lane is in reset, passes it no frame 0.
+- The register file's synchroniser of the four acknowledge levels has no reset, like the other observers of the data
+  domains. After `presetn` it shows an acknowledge that a stopped bridge still holds, and no request goes to that
+  domain until the acknowledge falls. A stale acknowledge can no longer close the reset configuration or the first
+  snapshot read.
 
-What was found on the way (`runs/metal_eco_2.rst`):
+Two constraint faults are mended in `constraints/`:
 
-- The first sign-off run failed `routing` and `drc` on 20 corner-spacing markers between changed nets and held
-  neighbours, which the scratch route had not reported. That led to the rule check and the routes again.
+- The generic 888.889 ps bound on synchroniser first stages matched the Gray pointer pins too and, as the later of two
+  exceptions of equal priority, replaced their 700 ps bound. `first_stages` now leaves those pins out of its default
+  set. `make compact-pointer-delays` reads the worst pointer bit at SS, TT and FF.
+- `shift.sdc` held `scan_en` at 1, which with the kit's Liberty leaves the registers behind the lane clock gates
+  unclocked (2,152 unconstrained endpoints on the floorplan). The case now holds the scan flops' `SE` pins, and
+  `scan_en` has a port budget like the other inputs; the flow's constraint check fails on an unconstrained endpoint in
+  shift as in func.
 
-- The first edit changed pins of three nets with wires on M5 and M6, which the route on M4 and below would have moved
-  off those masks. The edit now refuses such a net and takes an equivalent one, or, in lane 7, another input.
-- Net names read from the edit's list through `lindex` lost their backslashes, so one route held 11 changed nets as
-  special and left them unrouted. The scripts now read each name verbatim and stop on a name that the DEF lacks.
-- The scratch route takes 20 to 24 minutes at 8 threads, most of it in the router's pin access over the whole die.
+The RTL, bench and document changes are patches in `eco/` that make applies in order to a copy in
+`build/compact/source`: `lock_lost.patch` and `lock_lost_bench.patch` (ECO 1), `loss_by_misses.patch` and
+`loss_by_misses_bench.patch` (ECO 2), `repairs.patch` (the two RTL repairs), `repairs_bench.patch` (their tests) and
+`documents.patch` (the specification's and interface's texts). `rtl/` and `tb/` stay as release 1.0 froze them.
+Synthesis hashes only the patches that reach the RTL, so a change of the bench or the documents leaves the layout as
+it is.
 
 ## Earlier releases
 
@@ -117,23 +111,24 @@ Release 2.1's layout is `runs/routed_spares.png`, release 2.0's `runs/routed_com
 
 [Release history](doc/release_history.rst) gives the causes of the earlier releases' items.
 
-- Release 2.2 is not signed off: `routing` and `drc` fail on 10 and 5 corner-spacing markers (`signoff/pending`).
-  The scratch route does not check corner spacing against held special shapes, and the project's rule check, which
-  took the markers on changed nets from 21 to 2 in five passes, counted only markers naming a changed net, so it
-  missed those of neighbours that a pass had moved, `lane_symbols[277]` into the crossbar among them. The check now
-  counts every net routed so far. A later pass can also keep long neighbours held and move the changed net instead,
-  or choose another copy of the word decode for the OAI22. Each pass takes 12 to 25 minutes, most of it in pin access
-  over the whole die.
-- Release 2.2's release run has not finished. It builds release 2.1's layout in a clean clone of commit `58bee8a`,
-  started with an empty build folder, whose stage inputs for that layout are those of every later commit; once the
-  route of the ECO closes, the clone moves to the release commit and `make metal-signoff` and `make
-  metal-check-views` run in the same folder. Until then release 2.2 is not declared.
-- `make metal-check-views` was not run on the candidate, so release 2.2's views and their checks are open.
-- In lane 7 the run enable joins the loss gate's compare input, behind the next-state logic, against the plan's early
-  side, because the state decode and the loss net run on M5 and any change of their pins would change that mask. It
-  costs 30 ps of setup slack at SS on that lane's lock-lost flop (+282.3 ps left).
-- The integration notes' steps of section Using the spares (an incremental global route and a detailed route on the
-  database) let the router reroute neighbours; section Release 2.2 gives the scratch-session route that holds them.
+- The release run was not one make from an empty folder at one commit: the clone was moved to `04908ca` before the
+  clock tree stage finished and to `7b2e183` after the shift repair stopped, and make ran again only the stages whose
+  inputs those commits changed. The stages before them are `fd3ef39`'s, whose inputs for those stages are the same.
+- In the shift repair's route, over a window of 213 by 21 gcells along the south edge, the router's first pass grew to
+  41 to 47 GB; in the repair's own session the kernel killed it. The fresh session that now routes those nets got
+  through with less memory in use beside it. The cause, like that of release 2.1's stop in a small window, was not
+  found, and a machine with less memory can stop there again.
+- Detailed routing took 20 passes (release 2.1: 14), its last 125 markers in one place between the crossbar packers of
+  queues 4 and 6, where the router worked one clip at a time.
+- The flow scripts still lift a case on `scan_en` and put their own on the scan flops' `SE` pins in shift
+  (`flow/timing.tcl`, `flow/compact/timing.tcl`, `flow/shift_repair.tcl`, `flow/eco.tcl`, `eco/repair.tcl`,
+  `scripts/clock_tree.tcl`), which the constraints now do themselves; with the spares included that case gives 88
+  warnings of a case against a tied pin. `flow/compact/corner.tcl`'s Liberty copy without the clock gate's condition is
+  no longer needed for shift. Both were left as run, since they are stage inputs.
+- The metal-only ECO 2 on release 2.1 was left with 10 corner-spacing markers in `routing` and 5 in `drc`: its
+  scratch route checks no corner spacing against held special shapes, and its routes again moved long neighbours into
+  new markers (`runs/metal_eco_2.rst`). Release 2.2 replaced it, so a later metal-only change must close that first
+  (integration notes, section Using the spares).
 - The two bad cases of `make test-cell-mix` stop on the dont_touch spares (ODB-0368, ODB-0372) on any database that
   holds spares, so they run only on release 1.0's; the cell mix itself runs on every layout.
 - The spare check forbids any pin of a spare in use on a clock net, so a later ECO that clocks a spare flop must change
@@ -152,9 +147,8 @@ Release 2.1's layout is `runs/routed_spares.png`, release 2.0's `runs/routed_com
   inputs up to detailed routing are those of `1d8560c`. A build of `1d8560c` from an empty folder has not been run.
 - `flow/compact/floorplan.tcl`, `power_grid.tcl` and `timing.tcl` repeat most of the released `flow/floorplan.tcl`,
   `flow/power_grid.tcl` and `flow/timing.tcl`, and `flow/compact/corner.tcl` the Liberty copy of `eco/repair.tcl`,
-  because the released files stay as they are so that `make signoff` and `make eco-signoff` rebuild releases 1.0 and
-  1.1; `flow/compact/reroute_again.tcl` repeats the twelve lines of `eco/reroute_again.tcl` around its window. A later
-  release can make both outlines share one script.
+  because the released files were kept as release 1.0 and 1.1 ran them; `flow/compact/reroute_again.tcl` repeats the
+  twelve lines of `eco/reroute_again.tcl` around its window. A later release can make both outlines share one script.
 - Release 2.0's shift hold at FF is +0.55 ps, on a path into the register file's acknowledge synchroniser, against
   the release's +1.3 ps. The derivative's clock tree and global-route repairs (`flow/cts_repair.tcl`,
   `flow/shift_repair.tcl`, `flow/route.tcl`) read shift hold as the released flow does; only its final repair and
@@ -186,7 +180,7 @@ it to a cache by hand if you like).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, for release 2.2: `signoff run --only lock` (with release 1.0's design check), `signoff run --only design,bench,coverage,mutants` on ECO 2's patched copy, and release 2.1's flow through global placement with its constraint and supply checks, its floorplan check with the bad cases, the stitcher's guard and `signoff run --early`. Prints each step's time and `N passed, N failed`. |
+| `make ci` | The test command, for release 2.2: `signoff run --only lock` (with release 1.0's design check), `signoff run --only design,bench,coverage,mutants` on release 2.2's patched copy, and release 2.2's flow through global placement with its constraint and supply checks (unconstrained endpoints in both modes, the Gray pointers' bound), its floorplan check with the bad cases, the stitcher's guard and `signoff run --early`. Prints each step's time and `N passed, N failed`. |
 | `make place` | Synthesis, scan flop swap, floorplan, power grid, placement with repair, reports and the picture |
 | `make scan cts route gds` | Scan chains, clock trees with repair in both modes, routing with the ECO stage, and the GDS, one stage at a time |
 | `make own-checks` | The project's own checks: four-state simulation, cell mix and hold buffers by cause, clock skew and insertion, and the scan shift through every chain |
@@ -196,25 +190,20 @@ it to a cache by hand if you like).
 | `make eco-source eco-synth eco-edit eco` | ECO 1: the patched copy, its synthesis, the edit of the released database with its route, and the repair in both modes |
 | `make eco-signoff` | ECO 1 on a built release 1.0: `signoff run signoff/deframer_eco.toml` and the own checks on the ECO's layout |
 | `make eco-views eco-check-views` | The hand-off views of the ECO's layout in `build/eco/views`, and their checks |
-| `make compact-place` | The compact derivative through placement, in `build/compact` |
-| `make compact-signoff` | The compact derivative's whole flow to GDS, `signoff run signoff/deframer_compact.toml`, the own checks on its layout, and the spare check with its bad cases (`make compact-spares compact-test-spares`) |
+| `make compact-source` | Release 2.2's patched copy of the RTL, bench and documents in `build/compact/source` |
+| `make compact-place` | Release 2.2 (the compact derivative) through placement, in `build/compact` |
+| `make compact-signoff` | Release 2.2's whole flow to GDS, `signoff run signoff/deframer_compact.toml`, the own checks on its layout, the spare check with its bad cases (`make compact-spares compact-test-spares`) and the Gray pointer delays at SS, TT and FF (`make compact-pointer-delays`) |
 | `make compact-views compact-check-views` | The derivative's hand-off views in `build/compact/views` with the spare report `spares.csv`, and their checks |
-| `make compact-ci` | The derivative through global placement with its spares, the flow's constraint and supply checks, its floorplan check with the spare rules and the bad cases, the stitcher's guard on its bad cases, and `signoff run --early` (`make ci` runs these side by side) |
-| `make metal-source metal-synth metal-edit metal` | ECO 2: the patched copy, its synthesis, the edit of release 2.1's final database, and the scratch route with the splice and extraction, in `build/metal` |
-| `make metal-final metal-paths` | ECO 2's timing in both modes at SS, TT and FF, clock trees, pictures, and the slack of the changed paths before and after |
-| `make metal-signoff` | Release 2.1's layout if it is not built, then ECO 2, `signoff run signoff/deframer_metal.toml`, the own checks, the spare check with its bad cases (`make metal-spares metal-test-spares`) and the mask change list with its bad case (`make metal-mask-changes metal-test-mask-changes`) |
-| `make metal-views metal-check-views` | ECO 2's hand-off views in `build/metal/views`, with `spares.csv` and `mask_changes.csv`, and their checks |
-| `make metal-ci` | ECO 2's design, bench, coverage and mutants on the patched copy (part of `make ci`) |
+| `make compact-ci` | The derivative through global placement with its spares, the flow's constraint and supply checks (unconstrained endpoints in both modes, the Gray pointers' 700 ps bound) with their two bad copies of the constraints (`make compact-test-constraints`), its floorplan check with the spare rules and the bad cases, the stitcher's guard on its bad cases, and `signoff run --early` (`make ci` runs these side by side) |
 | `make compact-spare-clocks` | Prints the integration notes' table of clock leaf nets near each spare cluster from the derivative's final database (`RUN` names the run in its caption) |
 | `make integration-tables` | Prints the clock insertion and port budget tables of `doc/integration.rst` from the views (`RUN` names the run in their captions) |
 
-CI checks the current release, 2.2, and keeps release 1.0's design check beside the lock. The frozen releases' bench,
-coverage and mutants, ECO 1's design and bench checks and the full-size flow through global placement left CI with
-release 2.2, so that it fits its 20 minutes. Their sources still reach CI, because the patched copy that CI tests is
-made from `rtl/`, `tb/`, `sim/` and `design.json` through ECO 1's patch, and `lock` holds `rtl/`, `tb/` and the limits
-to the locked copy. The full-size flow reads floorplan, power grid and placement scripts that no later change touches,
-and `make signoff` rebuilds it; run `make ci-flow test-checks` and `make eco-ci` by hand after a change to a shared
-script.
+CI checks the current release, 2.2, and keeps release 1.0's design check beside the lock. The earlier releases' bench,
+coverage and mutants, ECO 1's design and bench checks and the full-size flow through global placement left CI, so that
+it fits its 20 minutes. Their sources still reach CI, because the patched copy that CI tests is made from `rtl/`,
+`tb/`, `sim/` and `design.json`, and `lock` holds `rtl/`, `tb/` and the limits to the locked copy. The earlier releases
+rebuild at their own commits, because the constraints of release 2.2 differ from theirs. The metal-only ECO 2's make
+targets (`make metal-*`) run at commit `ca5f1b7`.
 
 `ROUTE_ITERATIONS` caps the detailed router's passes (64 by default). The release 1.0 run took 1 h 52 min to the GDS
 at 12 threads (detailed routing 52 minutes), and `signoff run` another 26 minutes.
@@ -239,8 +228,8 @@ runs in `flow/route.tcl` on the global routes.
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | synthesis script and the Tcl flow, one file a stage; `flow/compact/` holds the derivative's own files |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration of release 1.0, of ECO 1, of the compact derivative and of ECO 2, locked limits, pending items |
-| `eco/` | ECO 1 and ECO 2: RTL, document and bench patches, the edits, repair and routing scripts, ECO 2's table of spares used, and their make targets |
+| `signoff/` | sign-off configuration of release 1.0, of ECO 1, of the compact derivative (releases 2.0 to 2.2) and of the metal-only ECO 2, locked limits, pending items |
+| `eco/` | the patches of ECO 1, ECO 2 and release 2.2's repairs, ECO 1's edit, repair and routing scripts, and the metal-only ECO 2's scripts, table of spares used and make targets (run at commit `ca5f1b7`) |
 | `doc/` | specification, interface, design review, integration notes, release history, generated pin table |
 | `runs/` | run table, run records, layout picture |
 | `tests/cases/` | bad inputs that the own checks must reject, the spare rules' among them |
