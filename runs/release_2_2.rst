@@ -160,3 +160,47 @@ bad cases refused. The shift constraints of the views now hold the case on the 8
 ``scan_mode`` (8,905 ``set_case_analysis 1`` lines) and give ``scan_en`` its port delays (172.0 ps min, 5,204.4 ps max
 at SS), and the ``func`` constraints bound all 128 pointer bits to 700 ps in two exceptions of 64 pins and name them
 in no 888.889 ps exception from a clock.
+
+The own checks passed on the final layout: four-state simulation of the patched RTL and of the final netlist, the cell
+mix (hold buffers 3.39% of the standard-cell area, SLVT 3.1% of 55,905 cells, the 572 spares left out), the clock
+trees in both modes at SS, TT and FF, the scan flush through all eight chains, the spare check with its seven bad
+cases refused by their rules, and ``make compact-pointer-delays``, whose lines equal those above.
+
+Tests of the repairs
+====================
+
+The bench's tests of the two RTL repairs (``eco/repairs_bench.patch``) run in two of the bench's runs,
+``+test=anchor,handover_unnumbered,handover_disable`` and ``+test=apb,stopped_transfer,stopped_read``. They came
+after the sign-off run, whose bench ran the earlier 18 runs. ``signoff run --only design,bench`` on two copies of the
+source with the tests, one with all patches and one without ``eco/repairs.patch``, gave:
+
+.. code-block:: text
+
+   with the repairs     PASS  bench  18 of 18 items passed, 180 s
+   without them         FAIL  bench  16 of 18 items passed, 165 s
+     fail run/test=anchor,handover_unnumbered,handover_disable: 17211.700 ns: lane 2 locks 102 symbols ahead,
+       after the handover: REFERENCE reads 0000000a, expected anchor 2 and frame 5, mod 16 5
+     fail run/test=apb,stopped_transfer,stopped_read: 24272.765 ns: memory 0 address 29: first write after a
+       renumber is no multiframe start
+
+A run stops at its first error, so each failing run shows its first failing test only. Coverage and mutants were not run
+again with these tests.
+
+Before and after
+================
+
+====================================  =====================  =====================
+Figure                                Release 2.1            Release 2.2
+====================================  =====================  =====================
+Setup ``func`` at SS, core / fec      +15.6 / +21.7 ps       +20.1 / +31.8 ps
+Worst hold (``shift``, FF)            +1.6 ps                +2.0 ps
+Insertion at SS, core / fec           240.0 / 203.5 ps       242.1 / 210.0 ps
+Skew at SS, core / fec                61.2 / 60.7 ps         63.3 / 57.8 ps
+Cells, area (spares left out)         55,936, 7,952 um2      55,905, 7,952 um2
+Hold buffers                          3.49%                  3.39%
+SLVT                                  3.0%                   3.1%
+Wire                                  410,710 um             408,713 um
+Power                                 115.70 mW              115.75 mW
+IR drop VDD / VSS                     2.20 / 2.36%           2.01 / 2.15%
+Detailed routing                      14 passes              20 passes
+====================================  =====================  =====================

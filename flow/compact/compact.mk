@@ -11,7 +11,7 @@ ifneq ($(abspath $(BUILD)),$(abspath $(COMPACT)))
 # Release 2.2's source: the frozen RTL, bench and documents with ECO 1's, ECO 2's and the repairs' patches
 COMPACT_SOURCE := $(COMPACT)/source
 COMPACT_RTL_PATCHES := $(ECO_PATCHES) eco/loss_by_misses.patch eco/loss_by_misses_bench.patch eco/repairs.patch
-COMPACT_PATCHES := $(COMPACT_RTL_PATCHES) eco/documents.patch
+COMPACT_PATCHES := $(COMPACT_RTL_PATCHES) eco/repairs_bench.patch eco/documents.patch
 COMPACT_RTL = $$(jq -r '.files[]' $(COMPACT_SOURCE)/design.json)
 COMPACT_SDC := $(SDC_FUNC) $(SDC_SHIFT)
 

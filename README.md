@@ -24,12 +24,16 @@ clean clone of commit `fd3ef39` built from an empty folder with `make compact-gd
 commits `04908ca` and `7b2e183` where they changed stage inputs (`runs/release_2_2.rst`). Its sign-off run,
 `make compact-signoff THREADS=12 SIGNOFF_FLAGS="-j 10 --record"` at `7b2e183`, gave `SIGNOFF PASS deframer_compact:
 27 passed` (`signoff` 1.6d), and its hand-off views were written again and passed their checks
-(`make compact-check-views THREADS=3`). Of the own checks, the four-state simulations of the
-patched RTL and of the final netlist and the cell mix passed; the clock trees, the scan flush, the spare check and the
-pointer delays were still running when this was written.
+(`make compact-check-views THREADS=3`). The own checks passed on its layout: four-state
+simulation of the patched RTL and of the final netlist, the cell mix, the clock trees in both modes at SS, TT and FF,
+the scan flush through all eight chains, the spare check with its seven bad cases refused, and the pointer delays.
 
-The bench's tests of the two RTL repairs are not in this commit: the sign-off bench ran the 18 existing runs, which the
-repairs pass, but no run that fails on the design before the repairs.
+The bench's tests of the two RTL repairs (`eco/repairs_bench.patch`: `stopped_transfer`, `stopped_read`,
+`handover_unnumbered`, `handover_disable`) came after the sign-off run, whose bench ran the 18 runs without them. On
+their own, `signoff run --only design,bench` passed 18 of 18 runs on the release's copy with the tests, and failed 2 of
+18 on the same copy without `eco/repairs.patch`: the handover run on `REFERENCE` reading frame 0 after the anchor
+moved to a lane not yet numbered, and the `presetn` run on a queue write after the stale configuration. Coverage and
+mutants were not run again with the final tests.
 
 Releases 2.1, 2.0 (`1d8560c`), 1.1 (`e144165`) and 1.0 (`bc1970d`) stay signed off and rebuild at their own commits,
 since the constraints that their flows read have changed. The metal-only ECO 2 on release 2.1, which release 2.2
@@ -111,6 +115,8 @@ Release 2.1's layout is `runs/routed_spares.png`, release 2.0's `runs/routed_com
 
 [Release history](doc/release_history.rst) gives the causes of the earlier releases' items.
 
+- The sign-off run's bench did not hold the repairs' four tests, which came after it; they passed in a run of `design`
+  and `bench` alone, and coverage and mutants have not been run with them.
 - The release run was not one make from an empty folder at one commit: the clone was moved to `04908ca` before the
   clock tree stage finished and to `7b2e183` after the shift repair stopped, and make ran again only the stages whose
   inputs those commits changed. The stages before them are `fd3ef39`'s, whose inputs for those stages are the same.
