@@ -183,8 +183,9 @@ source with the tests, one with all patches and one without ``eco/repairs.patch`
      fail run/test=apb,stopped_transfer,stopped_read: 24272.765 ns: memory 0 address 29: first write after a
        renumber is no multiframe start
 
-A run stops at its first error, so each failing run shows its first failing test only. Coverage and mutants were not run
-again with these tests.
+A run stops at its first error, so each failing run shows its first failing test only. CI's function step on commit
+``957616f`` ran the bench with these tests, with coverage (lines 99.7%, branches 99.4%) and mutants (93.3%, 95% in
+control, survivors 10, 11 and 106 as before).
 
 Before and after
 ================

@@ -32,14 +32,16 @@ The bench's tests of the two RTL repairs (`eco/repairs_bench.patch`: `stopped_tr
 `handover_unnumbered`, `handover_disable`) came after the sign-off run, whose bench ran the 18 runs without them. On
 their own, `signoff run --only design,bench` passed 18 of 18 runs on the release's copy with the tests, and failed 2 of
 18 on the same copy without `eco/repairs.patch`: the handover run on `REFERENCE` reading frame 0 after the anchor
-moved to a lane not yet numbered, and the `presetn` run on a queue write after the stale configuration. Coverage and
-mutants were not run again with the final tests.
+moved to a lane not yet numbered, and the `presetn` run on a queue write after the stale configuration. CI's function
+step on the final commit ran them with coverage and mutants: lines 99.7%, branches 99.4%, mutants 93.3% (95% in
+control), survivors 10, 11 and 106 as before.
 
 Releases 2.1, 2.0 (`1d8560c`), 1.1 (`e144165`) and 1.0 (`bc1970d`) stay signed off and rebuild at their own commits,
 since the constraints that their flows read have changed. The metal-only ECO 2 on release 2.1, which release 2.2
 replaces, did not close its route and was not released; its scripts run at commit `ca5f1b7` (release history, section
-Metal-only ECO 2 on release 2.1). CI (`.ci/run`) passed on a clean clone of commit `04908ca` (6 passed, 0 failed,
-605 s).
+Metal-only ECO 2 on release 2.1). CI (`.ci/run`) passed on clean clones of commits `04908ca` (6 passed, 0 failed,
+605 s) and `957616f` (6 passed, 0 failed, 584 s); the commits after `957616f` change only the README and the run
+record.
 
 The figures below come from release 2.2's release run.
 
@@ -116,7 +118,7 @@ Release 2.1's layout is `runs/routed_spares.png`, release 2.0's `runs/routed_com
 [Release history](doc/release_history.rst) gives the causes of the earlier releases' items.
 
 - The sign-off run's bench did not hold the repairs' four tests, which came after it; they passed in a run of `design`
-  and `bench` alone, and coverage and mutants have not been run with them.
+  and `bench` alone and in CI's function step with coverage and mutants.
 - The release run was not one make from an empty folder at one commit: the clone was moved to `04908ca` before the
   clock tree stage finished and to `7b2e183` after the shift repair stopped, and make ran again only the stages whose
   inputs those commits changed. The stages before them are `fd3ef39`'s, whose inputs for those stages are the same.
