@@ -1,16 +1,4 @@
---- a/design.json
-+++ b/design.json
-@@ -80,8 +80,8 @@
-       "+test=workload",
-       "+test=skew",
-       "+test=gaps",
--      "+test=anchor",
--      "+test=apb",
-+      "+test=anchor,handover_unnumbered,handover_disable",
-+      "+test=apb,stopped_transfer,stopped_read",
-       "+test=reset_sweep",
-       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
-       "+test=config",
+diff -ruN a/tb/deframer_tb.sv b/tb/deframer_tb.sv
 --- a/tb/deframer_tb.sv
 +++ b/tb/deframer_tb.sv
 @@ -1271,13 +1271,27 @@
@@ -459,3 +447,17 @@
          default: $fatal(1, "unknown test %s", test_name);
        endcase
      end
+diff -ruN a/design.json b/design.json
+--- a/design.json
++++ b/design.json
+@@ -80,8 +80,8 @@
+       "+test=workload",
+       "+test=skew",
+       "+test=gaps",
+-      "+test=anchor",
+-      "+test=apb",
++      "+test=anchor,handover_unnumbered,handover_disable",
++      "+test=apb,stopped_transfer,stopped_read",
+       "+test=reset_sweep",
+       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+       "+test=config",
