@@ -40,8 +40,8 @@ Releases 2.1, 2.0 (`1d8560c`), 1.1 (`e144165`) and 1.0 (`bc1970d`) stay signed o
 since the constraints that their flows read have changed. The metal-only ECO 2 on release 2.1, which release 2.2
 replaces, did not close its route and was not released; its scripts run at commit `ca5f1b7` (release history, section
 Metal-only ECO 2 on release 2.1). CI (`.ci/run`) passed on clean clones of commits `04908ca` (6 passed, 0 failed,
-605 s) and `957616f` (6 passed, 0 failed, 584 s); the commits after `957616f` change only the README and the run
-record.
+605 s) and `957616f` (6 passed, 0 failed, 584 s); the commits after `957616f` change only the README, the run
+record and the headers of `eco/repairs_bench.patch`, whose patched bench is the same.
 
 The figures below come from release 2.2's release run.
 
