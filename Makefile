@@ -269,3 +269,4 @@ include scripts/checks.mk
 include flow/views.mk
 include eco/eco.mk
 include flow/compact/compact.mk
+include eco/numbering.mk
