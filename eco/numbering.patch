@@ -28,7 +28,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 diff -ruN a/rtl/frame_reference.sv b/rtl/frame_reference.sv
 --- a/rtl/frame_reference.sv
 +++ b/rtl/frame_reference.sv
-@@ -51,11 +51,15 @@
+@@ -51,18 +51,24 @@
    // The anchor's own position and frame number are the reference, so it needs no counter of its own. A lane that
    // starts a frame while the anchor is past half of its frame takes the anchor's next number.
    // The reference holds while the anchor is not locked, because a disabled anchor's lane reads frame 0 from its
@@ -45,3 +45,13 @@ diff -ruN a/rtl/frame_reference.sv b/rtl/frame_reference.sv
      end else if (anchor_locked) begin
        frame <= lane_frame_number[anchor];
        half_frame <= lane_half_frame[anchor];
+     end
+   end
+ 
+-  assign nearest_frame = frame + 4'(half_frame);
++  // Offer frame 0 while no lane is locked. In the cycle after the last lock is lost anchor_valid is still 1 and the
++  // registers still hold the old number, which a lane deciding its lock in that cycle would otherwise take.
++  assign nearest_frame = lane_locked == '0 ? 4'd0 : frame + 4'(half_frame);
+ 
+   always_comb begin
+     lane_anchor = '0;

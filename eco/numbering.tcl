@@ -1,7 +1,9 @@
 # Frame reference clear on release 2.2's layout
 # ECO_START names release 2.2's final database, ECO the ECO's build folder. The frame reference's frame and
 # half_frame registers load 0 whenever no lane is locked. The anchor_valid register's next state is that condition
-# with the core reset, so each of those registers gets an AND of its next state and anchor_valid's.
+# with the core reset, so each of those registers gets an AND of its next state and anchor_valid's. The adder that
+# forms nearest_frame reads those registers through gates that give 0 while no lane is locked, so that its output
+# nets, which run to all eight lanes, keep their drivers and wires.
 source flow/setup.tcl
 source eco/reroute.tcl
 source eco/cells.tcl
@@ -41,6 +43,82 @@ foreach register $registers {
   add_cell AND2x2_ASAP7_75t_L "$prefix/eco_clear_$bit" [dict create A $next B $any_locked Y $gated] \
     [list $flop]
   puts "eco: [$flop getName] now loads [$next getName] AND [$any_locked getName]"
+}
+
+# Form "no lane locked" from the two halves of the lanes' OR in anchor_valid's next state
+if {[[$driver getMaster] getName] ne "OA21x2_ASAP7_75t_L" || [[pin_net $driver B] getName] ne "core_reset_n"} {
+  error "eco: [$driver getName] is not the OA21 of the lanes' OR and the core reset"
+}
+set none_locked [new_net "$prefix/none_locked"]
+add_cell NOR2x1_ASAP7_75t_L "$prefix/eco_none_locked" \
+  [dict create A [pin_net $driver A1] B [pin_net $driver A2] Y $none_locked] [list $driver]
+
+# Walk back from the four nearest_frame nets to the registers' outputs
+set register_bits {}
+foreach register $registers {
+  set flop [instance $prefix/$register]
+  set bit [string map {[ _ ] {} _reg {}} [string map {\\ {}} $register]]
+  dict set register_bits [[pin_net $flop QN] getName] $bit
+}
+set leaves {}
+set visited {}
+set queue {}
+for {set bit 0} {$bit < 4} {incr bit} {
+  set net [$block findNet [db_name {u_lanes/nearest_frame[%d]} $bit]]
+  if {$net eq "NULL"} {
+    error "eco: nearest_frame\[$bit\] not found"
+  }
+  lappend queue [net_driver $net]
+}
+while {[llength $queue] > 0} {
+  set queue [lassign $queue cell]
+  if {[dict exists $visited [$cell getName]]} {
+    continue
+  }
+  dict set visited [$cell getName] 1
+  if {[dict size $visited] > 16 || ![string match $prefix/* [$cell getName]]} {
+    error "eco: the walk from nearest_frame reached [$cell getName]"
+  }
+  foreach iterm [$cell getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set source [net_driver $net]
+    set master [[$source getMaster] getName]
+    if {[dict exists $register_bits [$net getName]]} {
+      lappend leaves [list $cell [[$iterm getMTerm] getName] [$net getName] inverted]
+    } elseif {[string match INV* $master] && [dict exists $register_bits [[pin_net $source A] getName]]} {
+      lappend leaves [list $cell [[$iterm getMTerm] getName] [[pin_net $source A] getName] true]
+    } else {
+      lappend queue $source
+    }
+  }
+}
+puts "eco: the adder is [dict size $visited] cells with [llength $leaves] inputs from the registers"
+
+# Give each register output one gate, OR with none_locked for a QN and NOR for the true value, and move the
+# adder's pins to it
+set gates {}
+foreach leaf $leaves {
+  lassign $leaf cell pin name polarity
+  set bit [dict get $register_bits $name]
+  set key $bit/$polarity
+  if {![dict exists $gates $key]} {
+    set suffix [expr {$polarity eq "inverted" ? "_n" : ""}]
+    set gated [new_net "$prefix/sum_$bit$suffix"]
+    set loads [lmap other $leaves {
+      lassign $other other_cell other_pin other_name other_polarity
+      if {$other_name ne $name || $other_polarity ne $polarity} continue
+      set other_cell
+    }]
+    set master [expr {$polarity eq "inverted" ? "OR2x2_ASAP7_75t_L" : "NOR2x1_ASAP7_75t_L"}]
+    add_cell $master "$prefix/eco_sum_$bit$suffix" \
+      [dict create A [$block findNet $name] B $none_locked Y $gated] $loads
+    dict set gates $key $gated
+  }
+  move_pin $cell $pin [dict get $gates $key]
+  puts "eco: [$cell getName]/$pin now reads [[dict get $gates $key] getName]"
 }
 
 puts "eco: added [llength $added] cells, took out [llength $removed_fill] fill cells, touched [dict size $touched] nets"
