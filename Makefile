@@ -127,9 +127,9 @@ define ci_step
 ( start=$$(date +%s); $(2) > $(CI_LOGS)/$(1).log 2>&1; echo $$? $$(( $$(date +%s) - start )) > $(CI_LOGS)/$(1).status ) &
 endef
 
-# Run the design, bench, coverage and mutants of release 2.2's patched copy
-CI_FUNCTION = signoff run signoff/deframer_compact.toml -D compact=$(COMPACT) --only design,bench,coverage,mutants \
-  --out $(CI_OUT)/ci_function -j 6
+# Run the design, bench, coverage and mutants of ECO 3's mended copy
+CI_FUNCTION = signoff run signoff/deframer_numbering.toml -D numbering=$(NUMBERING) \
+  --only design,bench,coverage,mutants --out $(CI_OUT)/ci_function -j 6
 
 # Run the lock with release 1.0's design check, because a run that judges nothing fails, as lock alone does in a
 # clone that has no locked copy beside it
@@ -140,7 +140,7 @@ CI_LOCK := signoff run signoff/deframer.toml --only lock,design --out $(CI_OUT)/
 ci:
 	@rm -rf $(CI_LOGS)
 	@mkdir -p $(CI_OUT) $(CI_LOGS)
-	@$(MAKE) --no-print-directory compact-source
+	@$(MAKE) --no-print-directory compact-source numbering-source
 	@$(call ci_step,lock,$(CI_LOCK)) \
 	$(call ci_step,function,$(CI_FUNCTION)) \
 	$(call ci_step,compact_gplace,$(MAKE) --no-print-directory compact-gplace THREADS=8) \

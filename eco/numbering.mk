@@ -22,7 +22,7 @@ INPUTS_NUMBERING_REPAIR := $(SETUP) flow/extract.tcl eco/repair.tcl eco/cells.tc
   flow/compact/reroute_again.tcl $(COMPACT_SDC)
 
 .PHONY: numbering-source numbering-synth numbering-edit numbering numbering-final numbering-gds numbering-signoff \
-  numbering-own-checks numbering-pointer-delays numbering-views numbering-check-views numbering-ci
+  numbering-own-checks numbering-pointer-delays numbering-views numbering-check-views
 numbering-source: $(NUMBERING_SOURCE)/design.json
 numbering-synth: $(NUMBERING)/1_synth.v
 numbering-edit: $(NUMBERING)/6_1_edit.done
@@ -139,10 +139,6 @@ numbering-views: $(NUMBERING)/6_final.gds
 numbering-check-views: $(NUMBERING)/6_final.gds
 	$(NUMBERING_MAKE) compact-check-views
 
-# The ECO's design, bench, coverage and mutants on the mended copy, for CI
-numbering-ci: $(NUMBERING_SOURCE)/design.json
-	signoff run signoff/deframer_numbering.toml -D numbering=$(NUMBERING) --only design,bench,coverage,mutants \
-	  --out $(CI_OUT)/ci_function -j 6
 
 endif
 
