@@ -752,6 +752,76 @@ layout with ``make compact-spare-clocks`` before you use a spare flip-flop.
      - -113.3
      - -99.1
 
+Release 2.3
+===========
+
+Release 2.3 is ECO 3, an edit of release 2.2's routed layout (record *ECO 3 on release 2.2: numbering after no
+lock*). It changes one thing at the registers. When no lane is locked, the frame reference clears to frame 0, and a
+lane that locks next, or verifies with it, starts from frame 0 (specification, section Frame reference).
+``REFERENCE`` bits 2:0 and 7:4 read 0 while bit 3 is 0. In release 2.2 a new numbering could start from the number
+of the one before it in two cases: a lane that locked in the cycle after the first lock of the new numbering, or in
+the cycle after the last lock was lost, took the old number, and a handover to it before its first frame end carried
+that number on. ``REFERENCE`` bits 7:4 then read the old number while bit 3 was 0. ``ID`` still reads
+``0x44465202``.
+
+The 12 new cells sit in the frame reference, in fill sites. No released cell moved or changed, and the ports, pins,
+pin order, outline, clocks, supply, spare clusters and scan chains are release 2.2's. Because the new cells take fill sites and
+their route ran on M2 to M7, the masks change from the base layers to M7: ``scripts/mask_changes.py`` on release
+2.2's GDS and this release's lists 22 layers (Active, GCut, LIG, LISD, SDT, V0, M1 to M7 with V1 to V6, and the pin
+and text layers well.pin, P_SUB.pin and M1.pin). M8 and M9, the power grid, are release 2.2's. ``make numbering-views`` writes the views to ``build/numbering/views``, with the spare report ``spares.csv``.
+Their pin table is release 2.2's byte for byte, and the tables below (``make integration-tables`` on the release's
+views) equal release 2.2's except one figure, the earliest ``scan_clk`` register at FF (99.0 against 98.9 ps).
+
+.. list-table:: Clock insertion at the block pins, earliest register / mean / latest register, in ps, release 2.3 run (c06d91f)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``
+     - 174.1 / 191.4 / 216.3
+     - 134.7 / 148.2 / 167.5
+     - 114.0 / 125.4 / 142.5
+   * - ``clk_fec``
+     - 142.1 / 153.8 / 181.9
+     - 113.6 / 123.4 / 147.4
+     - 97.8 / 107.6 / 129.5
+   * - ``pclk``
+     - 90.4 / 98.0 / 104.7
+     - 70.2 / 76.3 / 81.6
+     - 59.5 / 65.0 / 69.6
+   * - ``scan_clk`` (shift)
+     - 143.4 / 188.2 / 228.8
+     - 114.8 / 146.7 / 174.4
+     - 99.0 / 124.7 / 144.7
+
+.. list-table:: Data port budgets as written in the hand-off constraints, in ps, release 2.3 run (c06d91f)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Delay
+     - SS
+     - TT
+     - FF
+   * - ``rx_*`` input, ``-max`` (360 ps budget)
+     - 567.8
+     - 520.7
+     - 494.9
+   * - ``rx_*`` input, ``-min`` (0 ps budget)
+     - 175.1
+     - 135.8
+     - 115.9
+   * - ``fec_*`` output, ``-max`` (410 ps budget)
+     - 242.9
+     - 276.5
+     - 293.8
+   * - ``fec_*`` output, ``-min`` (0 ps budget)
+     - -140.6
+     - -113.3
+     - -99.1
+
 Estimates
 =========
 

@@ -2,8 +2,144 @@
 Release history
 ===============
 
-This document keeps the full records of the signed-off releases 2.1, 2.0, 1.1 and 1.0, newest first, and of the
+This document keeps the full records of the signed-off releases 2.2, 2.1, 2.0, 1.1 and 1.0, newest first, and of the
 metal-only ECO 2 that release 2.2 replaced. Each release's section is the README's as it stood for that release.
+
+Release 2.2: repairs
+=====================
+
+.. image:: ../runs/routed_2_2.png
+   :alt: Release 2.2 layout
+
+Release 2.2 is signed off on its release run. Its release commit is ``7b2e183``; later commits change no stage input.
+Release 2.2 is a new run of the compact flow from the RTL with three patches after ECO 1's: ECO 2's change (lock lost
+only by a fourth miss, ``ID`` 0x44465202) and four repairs (the register file's acknowledge synchroniser, frame
+numbering across an anchor handover, the Gray pointers' 700 ps bound, and the shift constraints of the gated lanes).
+Its release run is a clean clone of commit ``fd3ef39`` built from an empty folder with ``make compact-gds
+compact-final THREADS=12``, moved to commits ``04908ca`` and ``7b2e183`` where they changed stage inputs
+(``runs/release_2_2.rst``). Its sign-off run, ``make compact-signoff THREADS=12 SIGNOFF_FLAGS="-j 10 --record"`` at
+``7b2e183``, gave ``SIGNOFF PASS deframer_compact: 27 passed`` (``signoff`` 1.6d), and its hand-off views were written
+again and passed their checks (``make compact-check-views THREADS=3``). The own checks passed on its layout:
+four-state simulation of the patched RTL and of the final netlist, the cell mix, the clock trees in both modes at SS,
+TT and FF, the scan flush through all eight chains, the spare check with its seven bad cases refused, and the pointer
+delays.
+
+The bench's tests of the two RTL repairs (``eco/repairs_bench.patch``: ``stopped_transfer``, ``stopped_read``,
+``handover_unnumbered``, ``handover_disable``) came after the sign-off run, whose bench ran the 18 runs without them.
+On their own, ``signoff run --only design,bench`` passed 18 of 18 runs on the release's copy with the tests, and
+failed 2 of 18 on the same copy without ``eco/repairs.patch``: the handover run on ``REFERENCE`` reading frame 0 after
+the anchor moved to a lane not yet numbered, and the ``presetn`` run on a queue write after the stale configuration.
+CI's function step on the final commit ran them with coverage and mutants: lines 99.7%, branches 99.4%, mutants 93.3%
+(95% in control), survivors 10, 11 and 106 as before.
+
+Releases 2.1, 2.0 (``1d8560c``), 1.1 (``e144165``) and 1.0 (``bc1970d``) stay signed off and rebuild at their own
+commits, since the constraints that their flows read have changed. The metal-only ECO 2 on release 2.1, which release
+2.2 replaces, did not close its route and was not released; its scripts run at commit ``ca5f1b7`` (release history,
+section Metal-only ECO 2 on release 2.1). CI (``.ci/run``) passed on clean clones of commits ``04908ca`` (6 passed, 0
+failed, 605 s) and ``957616f`` (6 passed, 0 failed, 584 s); the commits after ``957616f`` change only the README, the
+run record and the headers of ``eco/repairs_bench.patch``, whose patched bench is the same.
+
+The figures below come from release 2.2's release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 38 26
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - Setup slack, routed and extracted
+     - at least 0
+     - func: ``clk_core`` +20.1 ps, ``clk_fec`` +31.8 ps (SS); +244.1 (TT), +284.9 (FF)
+     - ``flow/compact/timing.tcl`` on the final SPEF
+   * - Hold slack, routed and extracted
+     - at least 0
+     - func: +27.9 / +13.1 / +3.2 ps; shift: +7.9 / +5.9 / +2.0 ps (SS / TT / FF)
+     - the same
+   * - Gray pointer bits
+     - at most 700 ps each
+     - worst bit 252.2 / 171.2 / 126.5 ps (SS / TT / FF), 447.8 ps below the bound at SS; widest spread within one pointer 71.3 ps (SS)
+     - ``make compact-pointer-delays``
+   * - Insertion delay, ``clk_core`` and ``clk_fec``
+     - at most 350 ps
+     - 242.1 ps, 210.0 ps (SS)
+     - ``flow/compact/timing.tcl`` stage's clock tree report
+   * - Skew, SRAM pins included
+     - at most 80 ps
+     - ``clk_core`` 63.3 ps, ``clk_fec`` 57.8 ps (SS)
+     - the same
+   * - Routing
+     - no marker
+     - 0 after the detailed route (20 passes) and after the shift repair's route
+     - ``flow/detail_route.tcl``, ``flow/compact/reroute_again.tcl``
+   * - Clock-pin slew at TT
+     - at most 60 ps
+     - 20.5 ps
+     - ``signoff run``, clocks
+   * - Hold buffers
+     - at most 8% of the design's cell area
+     - 3.39% (shift 0.74, SRAM pins 0.47, crossings 0.00, functional 2.18), spares left out
+     - ``scripts/cell_mix.tcl``
+   * - SLVT cells
+     - at most 25%
+     - 3.1% (1,713 of 55,905 design cells)
+     - ``scripts/cell_mix.tcl``
+   * - Static IR drop
+     - at most 3% per rail
+     - 2.01% VDD, 2.15% VSS at 115.7 mW
+     - ``signoff run``, ir
+   * - Design and bench checks on the patched copy
+     - pass
+     - design 14 of 14, bench 18 of 18
+     - ``signoff run``, design and bench
+   * - Payload delivered at ``fec_data``
+     - at least 34.3 Gsymbol/s
+     - 34.326
+     - ``signoff run``, bench ``+test=workload``
+   * - Coverage
+     - at least 90%
+     - lines 99.7%, branches 99.4%
+     - ``signoff run``, coverage
+   * - Mutants caught
+     - at least 85%, and 70% in control
+     - 93.3%, 95% in control; survivors 10, 11 and 106
+     - ``signoff run``, mutants
+   * - Sign-off
+     - SIGNOFF PASS
+     - ``SIGNOFF PASS deframer_compact: 27 passed``
+     - ``signoff run signoff/deframer_compact.toml``
+
+Release 2.2 changes four things at the registers (integration notes, section Release 2.2):
+
+- ``LANE_STATUS[s]`` bit 3 is set only when lane s leaves LOCKED by its fourth consecutive miss, not when it is
+  disabled.
+- ``ID`` reads ``0x44465202``.
+- Frame numbering stays continuous across every anchor handover. A lane in VERIFY follows the reference's nearest
+  number, so a lane that has just locked can take over as anchor, and the reference holds in the cycle of a handover,
+  so a disabled anchor, whose lane is in reset, passes it no frame 0.
+- The register file's synchroniser of the four acknowledge levels has no reset, like the other observers of the data
+  domains. After ``presetn`` it shows an acknowledge that a stopped bridge still holds, and no request goes to that
+  domain until the acknowledge falls. A stale acknowledge can no longer close the reset configuration or the first
+  snapshot read.
+
+Two constraint faults are mended in ``constraints/``:
+
+- The generic 888.889 ps bound on synchroniser first stages matched the Gray pointer pins too and, as the later of
+  two exceptions of equal priority, replaced their 700 ps bound. ``first_stages`` now leaves those pins out of its
+  default set. ``make compact-pointer-delays`` reads the worst pointer bit at SS, TT and FF.
+- ``shift.sdc`` held ``scan_en`` at 1, which with the kit's Liberty leaves the registers behind the lane clock gates
+  unclocked (2,152 unconstrained endpoints on the floorplan). The case now holds the scan flops' ``SE`` pins, and
+  ``scan_en`` has a port budget like the other inputs; the flow's constraint check fails on an unconstrained endpoint
+  in shift as in func.
+
+The RTL, bench and document changes are patches in ``eco/`` that make applies in order to a copy in
+``build/compact/source``: ``lock_lost.patch`` and ``lock_lost_bench.patch`` (ECO 1), ``loss_by_misses.patch`` and
+``loss_by_misses_bench.patch`` (ECO 2), ``repairs.patch`` (the two RTL repairs), ``repairs_bench.patch`` (their tests)
+and ``documents.patch`` (the specification's and interface's texts). ``rtl/`` and ``tb/`` stay as release 1.0 froze
+them. Synthesis hashes only the patches that reach the RTL, so a change of the bench or the documents leaves the
+layout as it is.
+
 
 Metal-only ECO 2 on release 2.1 (not released)
 ==============================================

@@ -47,6 +47,8 @@ Back-end trial, length 16 placement   detailed route  -213.0/-190.5   after CTS 
 *ECO 2*, scratch route 3              ECO splice      not timed       n/a            n/a     n/a       0       +0 cells
 *ECO 2*, release 2.2 candidate        GDS, signoff    +15.5 / +21.7   0 / 0          +1.5    n/a       10      55,936, 7,952
 *Release 2.2*                         GDS, signoff    +20.1 / +31.8   0 / 0          +2.0    0         0       55,905, 7,952
+*ECO 3*, first layout                 last repair     not timed       n/a            n/a     n/a       0       +5 cells
+*ECO 3*, release 2.3                  GDS, signoff    +20.1 / +31.8   0 / 0          +2.0    n/a       0       +12 cells
 ====================================  ==============  ==============  =============  ======  ========  ======  ================
 
 The cell area is that of the synthesised cells on the floorplan, and after the clock tree that of the repaired
@@ -81,3 +83,6 @@ edit that leaves those nets as they are, after five routes again; its DRC count 
 markers. Its cells and area are release 2.1's, since no cell changes.
 The release 2.2 row is its release run (``runs/release_2_2.rst``), a new layout of the compact flow, read as the
 spare rows are, with the overflow of the global route after repair and the sign-off routing check's markers.
+The ECO 3 rows are edits of release 2.2's final database (``runs/eco_3.rst``), read as the ECO 1 rows are. The first
+layout had only the register clear and was not signed off; its DRC count is its route's markers at the end. The
+release 2.3 row is the layout with both mends, whose DRC count is the sign-off routing check's markers.

@@ -55,3 +55,17 @@ deframer_metal,setup_slack_ns,0.01552
 deframer_metal,synth_cells,49166
 deframer_metal,timed_endpoints,38584
 deframer_metal,wire_length_um,411010
+deframer_numbering,bench_payload_gsps,34.326
+deframer_numbering,cell_area_um2,8031.64
+deframer_numbering,core_area_um2,16048.7
+deframer_numbering,die_area_um2,16618.4
+deframer_numbering,excepted_endpoints,902
+deframer_numbering,exceptions,20
+deframer_numbering,hold_slack_ns,0.002035
+deframer_numbering,max_delays_ns,1.58889
+deframer_numbering,period_ns,0.888889
+deframer_numbering,power_mw,115.748
+deframer_numbering,setup_slack_ns,0.020049
+deframer_numbering,synth_cells,49227
+deframer_numbering,timed_endpoints,38592
+deframer_numbering,wire_length_um,408849

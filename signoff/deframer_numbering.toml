@@ -1,4 +1,4 @@
-# Receive deframer sign-off, ECO 3 on release 2.2: the frame reference clears when no lane is locked
+# Receive deframer sign-off, ECO 3 on release 2.2: the frame reference gives frame 0 while no lane is locked
 # Modes, macros, scan, workload, crossings and feed points are release 2.2's (signoff/deframer_compact.toml). Included
 # files cannot override each other's files and design, so they are repeated here.
 
@@ -16,7 +16,7 @@ synth = "$numbering/1_synth.v"
 odb = "$numbering/6_final.odb"
 gds = "$numbering/6_final.gds"
 
-# Five new gates and any repair buffers take fill sites; every cell of release 2.2 and its clock trees stay
+# Twelve new gates and any repair buffers take fill sites; every cell of release 2.2 and its clock trees stay
 # New cells take the fill cells in their sites, which eco/numbering.tcl and eco/repair.tcl list in the ECO's reports
 # (eco_cells*.txt). The placement item does not count fill.
 [frozen]
