@@ -33,12 +33,12 @@ The bench's run with the handover tests now holds ECO 3's two tests, `numbering_
 register clear, and passed all 18 runs on the mended copy, as did the sign-off run.
 
 Release 2.2 (`7b2e183`) stays signed off, and `make compact-*` still builds it, since ECO 3 edits its final database.
-Releases 2.1 (`285fe16`), 2.0 (`1d8560c`), 1.1 (`e144165`) and 1.0 (`bc1970d`) stay signed off and rebuild at their own
-commits, since the constraints that their flows read have changed. The metal-only ECO 2 on release 2.1, which release 2.2 replaced, did not
-close its route and was not released; its scripts run at commit `ca5f1b7` (release history, section Metal-only ECO 2
-on release 2.1). CI (`.ci/run`) passed on a clean clone of commit `72add23` (6 passed, 0 failed, 874 s), whose function
-step ran the bench with the two new tests, coverage and mutants on the mended copy; the commit after it changes only
-the README.
+Releases 2.1 (`285fe16`), 2.0 (`1d8560c`), 1.1 (`e144165`) and 1.0 (`bc1970d`) stay signed off and rebuild at their
+own commits, since the constraints that their flows read have changed. The metal-only ECO 2 on release 2.1, which
+release 2.2 replaced, did not close its route and was not released; its scripts run at commit `ca5f1b7` (release
+history, section Metal-only ECO 2 on release 2.1). CI (`.ci/run`) passed on a clean clone of commit `72add23` (6
+passed, 0 failed, 874 s), whose function step ran the bench with the two new tests, coverage and mutants on the mended
+copy; the commits after it change only the README.
 
 The figures below come from release 2.3's run (`c06d91f`).
 
